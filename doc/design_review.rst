@@ -1,0 +1,157 @@
+=============
+Design review
+=============
+
+Before design work the plan was reviewed by reviewers who had no part in it and who worked from the
+requirements and the plan alone. Each finding below was shown with a concrete failing case, and the plan was
+changed for every one. The specification and the interface specification hold the fixed design. The last
+column names the bench run or the flow and sign-off run that covers the finding.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Candidates were served in arrival order. An NR PSS at ``s = 10,000`` is queued first and holds the ID
+       detector until its PBCH symbols are written (about instant 11,077). An LTE FDD PSS on another stream at
+       10,200 waits behind it, and its SSS (from 9,926) is overwritten at instant 10,950, so the LTE cell is
+       lost.
+     - medium
+     - Candidates are served by deadline. The FDD SSS is fetched at once (deadline ``s + 750``). An NR
+       candidate waits in the queue until ``s + 1077``, when SSS and both PBCH symbols are in the window, and
+       does not hold the FFT while it waits.
+     - bench run two_streams
+   * - DR-02
+     - The LTE TDD SSS starts at ``s - 824``. With ``s = 5,000`` it starts at 4,176 and is overwritten from
+       instant 5,200, before the peak is known at 5,256.
+     - high
+     - A duplex bit for each stream. For TDD the detector fetches the SSS of the next half frame and inverts
+       its subframe decision.
+     - bench run lte_tdd
+   * - DR-03
+     - ``frame_ref`` was stamped to a whole sample. With the pulse 176 cycles after a strobe, a peak 5,000
+       samples later has a true offset of 79,992 in 1/16 sample, but the stamp gives 80,000 or 79,984. The
+       bias is fixed, so voting cannot remove it.
+     - medium
+     - Ingest latches the cycles from the last strobe to the pulse, and timing converts them to 1/16 sample
+       with ``PHASE_SCALE``.
+     - bench runs lte_fdd, lte_tdd and nr_ssb, with ``frame_ref`` at several phases
+   * - DR-04
+     - After ``rst_n`` the first sweep reads 255 window words not written since reset. In simulation they are
+       unknown and reach the peak compare, and in silicon they give false peaks.
+     - medium
+     - No peak until 258 instants are written after reset. Candidates whose symbols start before the first
+       instant written after reset are dropped.
+     - four-state reset simulation, bench run reset_core
+   * - DR-05
+     - A reset on one side of a ``clk``/``pclk`` handshake repeats or invents a transfer. ``rst_n`` alone clears
+       the core's acknowledge while the APB side's request is still flipped, so a finished write is done
+       again. ``presetn`` alone clears request and data, and the core writes 0 to address 0.
+     - high
+     - Each handshake is cleared at both ends while either reset is asserted, with each reset synchronized
+       into the other domain. Core registers answer ``apb_slverr`` while the core is in reset. The minimum
+       reset lengths cover both ends.
+     - bench runs reset_core, reset_apb and reset_all
+   * - DR-06
+     - ``presetn`` alone clears a stream's scale register in the ``pclk`` domain while ingest samples it on
+       ``clk``.
+     - high
+     - Every register that the core reads lives in the ``clk`` domain, is written through the handshake and is
+       cleared only by ``rst_n``.
+     - bench run reset_apb
+   * - DR-07
+     - Tracker macros keep valid entries through ``rst_n``. Row 0 holds 16 measurements at ``T``. After the
+       reset a new cell takes row 0 and is measured at ``T'``, and the 15 stale entries win the vote. Power-up
+       and an aborted BIST leave random valid bits the same way.
+     - high
+     - After ``rst_n`` the tracker clears all nine macros in 256 cycles, while measurements and table
+       accesses wait. A row is also cleared when its cell is allocated.
+     - bench run reset_core, signoff gatesim (netlists from random starts)
+   * - DR-08
+     - With ``tck`` stopped and ``trst_n`` low from power-up, a synchronized TAP reset never acts, and the
+       unscanned instruction register may select scan or hand the macros to BIST.
+     - high
+     - The TAP state, instruction and mode registers are non-scan flops cleared asynchronously by
+       ``trst_n``.
+     - bench run reset_all, four-state reset simulation
+   * - DR-09
+     - With ``clk`` and ``pclk`` asynchronous in shift, a chain step between them is never timed. A ``pclk``
+       edge 6 ns ahead of ``clk`` loses one bit at every crossing, and no report shows it.
+     - high
+     - In shift and capture both clocks come from one tester source with the same waveform and are timed
+       together.
+     - signoff slack in modes shift and capture, scan shift simulation through all chains
+   * - DR-10
+     - A 256x64 macro is 42 um tall, so four in a column take 168 um against a core height of 162 um. Eight
+       window banks and the coefficient memory in one column take 219.6 um.
+     - high
+     - The tracker is three columns of three. The west macros are two blocks of 2 x 2 banks with the
+       coefficient memory between them, with a 2.5 um halo and 10 um pin channels.
+     - floorplan script and the CI floorplan check, signoff macros
+   * - DR-11
+     - ``jtag_tdo`` launched on the falling edge has 20 ns against a 20 ns output delay, less the clock
+       latency and clock-to-output, so the slack is negative.
+     - medium
+     - ``jtag_tdo`` and ``jtag_tdo_en`` are launched on the rising edge, and the chip TAP retimes them to the
+       falling edge (integration notes, section JTAG).
+     - signoff slack on the JTAG ports, every mode
+   * - DR-12
+     - The lanes, about 60% of the cells, switch only during a sweep, so a run average is 0.73 of the sweep
+       power, and 1.25 times it is only 0.91 of the true peak.
+     - medium
+     - The power window lies inside one sweep with the FFT and a vote running. The workload run prints it as
+       ``peak_from_ns`` and ``peak_to_ns``, and the locked limits read those figures.
+     - signoff power and ir, bench run workload (its assertion that the window lies inside a sweep)
+   * - DR-13
+     - The plan gave east outputs 371 ps. After 22 ps uncertainty and 5% derate they have about 330 ps, with
+       the clock insertion delay inside it.
+     - low
+     - Output registers beside the east pins, and a small insertion delay at them.
+     - signoff slack, sdc and clocks on ``fwd_*`` and ``rpt_*`` at the slow corner
+
+Second review
+=============
+
+A second review of the fixed plan worked three more cases through it. The fixes are part of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Nothing expired old measurements or freed a cell. An NR cell that sends its SSB every 20 ms is measured
+       at ``T`` in even periods. When it restarts in odd periods at ``T'``, the vote stays at 8 against 8 for
+       ever.
+     - high
+     - At each period start the tracker invalidates the new period's slot in all 256 rows before any new
+       measurement is written, and frees a cell once none of its 16 slots is valid. A measurement of a new cell
+       with the table full is dropped and counted.
+     - bench run alias_vote, with a cell that moves from even to odd periods
+   * - R2-2
+     - Candidates carried the frame offset, which does not locate their samples. An LTE FDD PSS at ``R - 100``
+       (``R`` a reference) gets offset 38,300. The fetch then addresses ``R + 38,300 - 274``, which lies 38,400
+       instants from the SSS, 512 modulo 1024.
+     - high
+     - A candidate carries its absolute time, a 16-bit instant and 4 fraction bits, and window addresses come
+       from it. The frame reference is subtracted only after identification.
+     - bench runs lte_fdd and lte_tdd, with ``frame_ref`` phases and PSS positions on both sides of a pulse
+   * - R2-3
+     - After a core reset, cells were measured against a frame reference that had not come yet.
+     - medium
+     - After ``rst_n`` no peak is issued until the first ``frame_ref`` has been latched and 258 instants have
+       been written.
+     - bench run reset_core, with a ``frame_ref`` that comes long after the reset

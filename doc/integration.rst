@@ -1,0 +1,122 @@
+=================
+Integration notes
+=================
+
+Kazanlak-SFTD sits between the front end on the west and the sync controller on the east, with APB and JTAG
+on the north edge and the scan ports on the south edge. These notes cover what the chip team has to get right
+around it. Ports and registers are specified in the interface specification.
+
+Clocks and resets
+=================
+
+``clk`` runs at 1.35 GHz, ``pclk`` at 100 MHz and ``tck`` at 25 MHz, all three asynchronous to each other. In
+scan shift and capture, ``clk`` and ``pclk`` must come from one tester source with the same 10 ns waveform.
+
+Hold ``rst_n`` and ``presetn`` low for at least 64 ``clk`` periods and 6 ``pclk`` periods with both clocks
+running, which is 60 ns at nominal clocks. ``trst_n`` needs 10 ns and no ``tck``. The interface specification,
+section Resets, derives these lengths and says what each reset alone does. Note that ``rst_n`` needs ``pclk``
+as well, because it also clears the APB end of the register handshake.
+
+West inputs
+===========
+
+The front end drives ``smp_in_valid`` for one ``clk`` cycle per sample instant, with the four streams on
+``smp_in_data``. The input delay budget is 300 ps, and the inputs end at registers beside the west pins, so the
+front end should abut the west edge. At 3.84 Msps strobes come every 351 or 352 cycles. They must never come
+closer than 200 cycles.
+
+``frame_ref`` is a one-cycle pulse, synchronous to ``clk``, at the local 10 ms boundary. It may fall at any
+cycle between strobes, and the block measures its phase to 1/16 sample. Pulses must come at most 45,055
+instants apart (10 ms is 38,400). Pulses before the first strobe after a core reset are ignored.
+
+East outputs
+============
+
+A sample appears on ``fwd_valid`` and ``fwd_data`` five cycles after its strobe, the same for every sample, so
+the controller can stamp forwarded samples against the same reference. Reports leave on ``rpt_valid`` and
+``rpt_data`` with ``rpt_ready``. The block keeps four reports waiting, and drops and counts any more while
+``rpt_ready`` stays low. Every east port has a register beside its pin and a 370 ps budget outside.
+
+APB
+===
+
+``ID`` (0x5F7D0100) and ``COEF_DATA`` answer without crossing clocks and work while the core is in reset. Other
+registers cross into the core and back, which takes about three to five ``pclk`` cycles with ``apb_ready`` low.
+Some accesses wait longer:
+
+* ``COEF_LOAD`` waits for a gap in the correlator's coefficient reads, at most one sweep (192 ``clk`` cycles).
+* ``TABLE_CMD`` waits for the tracker to be idle. The clear after a core reset and a period sweep take 256
+  ``clk`` cycles each, and a measurement that was under way when ``track_en`` went to 0 is finished first.
+
+While the core is in reset, every core register answers at once with ``apb_slverr``.
+
+Start-up
+========
+
+After power-up, or after memory BIST, load the coefficients as below. Then set ``STREAM_CFG``, ``THRESHOLD``
+and ``VOTE`` if they differ from their reset values, wait for ``STATUS.ready``, and set ``CTRL.search_en`` and
+``CTRL.track_en``. A core reset keeps the coefficient memory, so a reset alone needs no reload, but it clears
+every other register.
+
+Loading coefficients
+====================
+
+Each coefficient word holds 32 coefficients of one PSS, as the specification, section Correlation, lays out.
+Words 0 to 47 hold the six PSS, and 48 to 63 are spare. With ``CTRL.search_en`` at 0, for each word ``w``:
+
+#. Write the eight parts of the word to ``COEF_DATA0`` to ``COEF_DATA7`` (0x080 to 0x09C), bits ``[31:0]``
+   first.
+#. Write ``w`` to ``COEF_LOAD`` (0x0A0). The access ends when the word is in the memory.
+
+``COEF_DATA`` keeps its values, so words that share parts need only the changed parts written again. A load
+while ``search_en`` is 1 is allowed, but a sweep that runs during it may mix old and new words.
+
+Settings for test
+=================
+
+A testbench can run shorter frames and faster strobes than the real signal. The block needs only consistent
+settings:
+
+* ``PHASE_SCALE`` must be round(2^20 / g) for strobes ``g`` cycles apart, so that the phase of ``frame_ref``
+  becomes 1/16 sample (2983 for 351.5625 cycles, 5243 for 200 cycles).
+* ``FRAME_LEN`` must equal the number of instants between ``frame_ref`` pulses, even and from 2400 to 40,000.
+  The cell positions within a frame (``d0`` of the specification, section Frame offset) do not scale with it,
+  and the reported offset is taken modulo ``16 x FRAME_LEN``.
+
+With strobes 200 cycles apart and ``FRAME_LEN`` at 2400, a period lasts 480,000 cycles.
+
+JTAG
+====
+
+The block's TAP launches ``jtag_tdo`` and ``jtag_tdo_en`` on the rising edge of ``tck``, so each has half the
+period outside the block. IEEE 1149.1 wants TDO to change on the falling edge at the chip pins, so the chip
+TAP retimes them to the falling edge. The block's TAP is not a boundary-scan TAP. It is reached through the
+chip TAP, and it resets asynchronously on ``trst_n``.
+
+Memory BIST
+===========
+
+From Run-Test/Idle, the tester:
+
+#. Loads the MBIST instruction (0x9).
+#. Scans 0x00000002 into the data register (``bist_sel`` 1), which hands the macros to BIST.
+#. Scans 0x00000003 (``bist_sel`` 1, start), which starts a run.
+#. Waits at least 2,600 ``clk`` cycles (50 ``tck`` cycles in Run-Test/Idle), then scans 0x00000002 and reads the
+   captured value. Scanning 0x00000002 keeps ``bist_sel`` without starting another run. It repeats this until
+   bit 0 (done) is 1.
+#. Reads bit 1 (any fail) and bits 22 to 2 (one a macro) of the last capture.
+#. Scans 0x00000000, which returns the macros to the core, then resets the core and reloads the coefficients.
+
+The whole sequence takes about 9,000 ``clk`` cycles. A stuck bit in any macro sets its fail bit and bit 1.
+
+Scan
+====
+
+The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` on the south edge, stitched in placement order, with
+lengths within one flop and a lockup latch wherever a chain steps between ``clk`` and ``pclk``. The tester
+loads the SCAN instruction (0x8) and keeps the TAP in Run-Test/Idle, so ``scan_mode`` stays 1. This bypasses
+the reset synchronizers, so ``rst_n`` and ``presetn`` act directly, and holds the macros disabled. ``scan_en``
+is 1 for shift and 0 for capture, and the ports have half the 10 ns period on each side. The TAP, its data
+registers and the first flop of every synchronizer are not on the chains. After scan, the tester leaves the
+SCAN instruction and resets the core and the APB side before functional use. In functional use ``scan_en``
+must be tied to 0.

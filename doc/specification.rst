@@ -1,0 +1,655 @@
+===========================
+Kazanlak-SFTD specification
+===========================
+
+Kazanlak-SFTD measures the frame timing of LTE and NR cells heard on four carrier streams against the local
+10 ms frame reference of a small-cell sync chip. Samples enter on the west edge, are scaled to 8 bits, kept in
+a sliding window and forwarded east on a fixed pipeline. A bank of complex correlators searches each sample
+position of each stream for the three LTE and the three NR primary sync signals (PSS). Each peak is
+interpolated to 1/16 sample, the ID detector transforms the secondary sync symbol (and for NR the PBCH symbols)
+with a 256-point FFT to find the cell identity and the half frame, and the tracker keeps 256 cells, votes over
+their last 16 measurements and reports each cell's frame start on the east edge.
+
+The block is one flat ASAP7 partition with top module ``sftd``. It runs at 1.35 GHz, holds about 80,000 cells
+and 21 SRAM macros, and has production scan, memory BIST and an IEEE 1149.1 TAP. What is seen at the ports and
+registers, and the outcome wherever two requests meet, is given in the interface specification. This document
+is the plan with its numerics, floorplan and clocking.
+
+
+Data flow
+=========
+
+Each stream delivers 12-bit I/Q at 3.84 Msps, and the four streams share one strobe, so a sample instant
+carries one sample of each stream. At 1.35 GHz an instant lasts 1.35e9 / 3.84e6 = 351.5625 cycles. All
+timing inside the block is kept as an instant index (16 bits) with 4 fraction bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Unit (instance)
+     - Job
+     - Macros
+   * - Ingest (``u_ingest``)
+     - Registers the west inputs, scales each stream, numbers the instants, writes one window word per
+       instant, starts a correlation sweep, and stamps ``frame_ref`` with its instant and cycle phase
+     - none
+   * - Forward path (``u_fwd_rep0``, ``u_fwd_rep1``, ``u_fwd_out``)
+     - Carries the scaled word east in a fixed number of cycles, without stalls
+     - none
+   * - Sample window (``u_window``)
+     - Eight banks interleaved by instant, and the rotator that aligns eight consecutive instants to the lanes
+     - 8 x 128x64
+   * - Coefficient store (``u_coef``)
+     - Holds the PSS coefficients, written from APB one 256-bit word at a time
+     - 1 x 64x256
+   * - Correlator bank (``u_corr``)
+     - ``LANES`` complex multiply-accumulate lanes in groups of eight, the group adder trees, magnitude and
+       peak detection
+     - none
+   * - Timing (``u_timing``)
+     - Interpolates each peak into a candidate, and turns each identified candidate into a frame offset
+     - none
+   * - Candidate queue (``u_cand``)
+     - Holds candidates until their symbols are in the window and serves them by deadline
+     - 1 x 256x34
+   * - ID detector (``u_iddet``)
+     - Fetches symbols from the window, runs the FFT, searches SSS groups and PBCH DMRS hypotheses
+     - 2 x 128x64
+   * - Tracker (``u_tracker``)
+     - Cell table, measurement history, alias vote and the report queue
+     - 9 x 256x64
+   * - Registers (``u_apb``, ``u_regs``)
+     - APB slave on ``pclk``, and the register file in the ``clk`` domain behind a toggle handshake
+     - none
+   * - Test (``u_tap``, ``u_mbist``)
+     - IEEE 1149.1 TAP selecting scan and BIST, and March C- engines for all 21 macros
+     - none
+
+As an example, take an LTE FDD cell on stream 2. Its PSS ends at instant ``s + 255``, the sweep of instant
+``s + 256`` sees the correlation fall again, and the peak goes to timing as an interpolated candidate. The
+candidate queue hands it to the ID detector at once, because the SSS (from ``s - 274``) is still in the window.
+The detector finds the cell's group and whether the PSS sat in subframe 0 or 5, timing subtracts the latest
+frame reference, and the tracker stores the result in the current period's slot of the cell, votes, and
+reports the winning frame offset.
+
+
+Numerics
+========
+
+The reference model and the RTL agree bit for bit on the steps below.
+
+Scaling
+-------
+
+Each stream ``k`` has a shift ``s`` in 0 to 4 (``STREAM_CFG``, reset 4). I and Q are scaled alike::
+
+    y = x                                   (s = 0)
+    y = (x + 2^(s-1)) >>> s                 (s = 1..4, arithmetic shift)
+    result = min(127, max(-128, y))
+
+With ``s = 4``, ``x = 2047`` gives 128 and saturates to 127, and ``x = -2048`` gives -128. The scaled word
+holds stream ``k`` at bits ``[16k+15:16k]``, with I in the low byte. The same word is forwarded east and
+written to the window.
+
+Window
+------
+
+Word ``i`` (instant ``i``, all four streams) is written to bank ``i mod 8`` at address ``(i div 8) mod 128``.
+The window therefore holds the last 1024 instants of each stream, which is 1024 / 3.84 Msps = 267 us. Any
+eight consecutive instants fall in each bank once, at one of two adjacent addresses, so one read cycle returns
+instants ``i0`` to ``i0 + 7`` of all streams from any start. The rotator puts instant ``i0 + l`` in output word
+``l``. Instant ``j`` is overwritten when instant ``j + 1024`` is written.
+
+Correlation
+-----------
+
+PSS ``p`` is 0 to 2 for the LTE roots 25, 29 and 34 (N_ID2 0 to 2) and 3 to 5 for NR N_ID2 0 to 2. Its 256
+coefficients are 4-bit two's complement I/Q, stored in the coefficient word ``8p + t div 32`` at bits
+``[8u+3:8u]`` (I) and ``[8u+7:8u+4]`` (Q) with ``u = t mod 32``. Software loads the time-domain PSS of one
+symbol, that is the 256-point inverse DFT of the sequence of 3GPP TS 36.211, section 6.11.1 (LTE) or of 3GPP
+TS 38.211, section 7.4.2.2 (NR) placed on its subcarriers, scaled and rounded to [-8, 7]. The block does not
+depend on the values.
+
+The sweep of instant ``i`` correlates the 256 samples that start at ``n = i - 255`` with each PSS, for each
+stream, as the sample times the conjugate coefficient::
+
+    CI = sum over t = 0..255 of ( xI[n+t]*cI[t] + xQ[n+t]*cQ[t] )
+    CQ = sum over t = 0..255 of ( xQ[n+t]*cI[t] - xI[n+t]*cQ[t] )
+
+Both sums are exact. One tap contributes at most 2 x 128 x 8 = 2048 in magnitude, so a sum lies within
+2^19 and needs 21 signed bits. The magnitude is the alpha-max-beta-min form, in integers::
+
+    mag(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 1)
+
+It is at most 2^19 + 2^18, so ``M(k, p, n) = mag(CI, CQ)`` has 20 unsigned bits.
+
+A sweep visits the PSS in the order 0 to 5 and spends 32 cycles on each. In cycle ``j`` each lane group reads
+instants ``n + 8j`` to ``n + 8j + 7`` and coefficients ``8j`` to ``8j + 7``, and lane ``l`` adds
+``x[n+8j+l] * conj(c[8j+l])`` into its 18-bit I and Q accumulators in a one-cycle loop. After cycle 31 the
+group tree adds the eight lanes and the magnitude follows. A lane sums 32 taps of at most 2048, which fits
+18 signed bits.
+
+``LANES = 8G`` with ``G`` from 1 to 4 groups, and we plan on ``G = 4``. Then group ``g`` serves stream ``g`` at
+every instant. With fewer groups, group ``g`` serves stream ``(g + G * (i mod (4/G))) mod 4`` at instant ``i``,
+so the streams are searched in turn and real-time coverage of all four is lost.
+
+Peak detection
+--------------
+
+For each stream and PSS the detector keeps the magnitudes of the two positions searched before. In the sweep
+of instant ``i``, with ``c = M(n+1)`` (the new result, ``n + 1 = i - 255``), ``b = M(n)`` and ``a = M(n-1)``,
+a peak at PSS start ``n`` is issued when::
+
+    peak_enable and b >= THRESHOLD and b >= a and b > c
+    peak_enable = search_en and ref_seen and (win_fill >= 258)
+
+``c`` reads instants back to ``i - 255`` and ``a`` back to ``i - 257``, so all three use only instants written
+since reset once 258 have been written. A peak carries the stream, the PSS, ``n`` and ``a``, ``b``, ``c``. The
+correlator keeps up to eight peaks for timing and counts any further one as dropped.
+
+Interpolation
+-------------
+
+Timing fits a parabola through ``a``, ``b``, ``c`` and rounds its vertex to 1/16 sample::
+
+    num  = |c - a|
+    den  = 2b - a - c                      (> 0 for a peak)
+    q    = floor((16*num + den) / (2*den))
+    frac = sign(c - a) * q, clamped to [-8, 7]      (sign(0) = +)
+    P16  = (16*n + frac) mod 2^20
+    mag9 = min(511, b >> 10)
+
+``P16`` is the PSS start in absolute 1/16 sample (a 16-bit instant and 4 fraction bits). The candidate word
+has 34 bits: stream ``[33:32]``, PSS ``[31:29]``, ``P16`` ``[28:9]`` and ``mag9`` ``[8:0]``.
+
+Candidates and deadlines
+------------------------
+
+At 3.84 Msps an OFDM symbol is 256 samples and its cyclic prefix 18 samples (20 for the first symbol of each
+half subframe). Relative to the PSS start ``s`` this places the symbols that identify a cell as follows, with
+``ni = ((P16 + 8) >> 4) mod 2^16`` the nearest instant and ``F`` the frame length (38,400 instants).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 22 36
+
+   * - Class
+     - Symbols fetched (first sample)
+     - Ready when written
+     - Deadline to start the fetch
+   * - LTE FDD
+     - SSS at ``ni - 274``
+     - ``ni + 1`` (at once)
+     - ``ni + 750``
+   * - LTE TDD
+     - SSS of the next half frame at ``ni + F/2 - 824``
+     - ``ni + F/2 - 569``
+     - ``ni + F/2 - 824 + 992``
+   * - NR
+     - PBCH ``ni + 274``, SSS ``ni + 548``, PBCH ``ni + 822``
+     - ``ni + 1077``
+     - ``ni + 274 + 992``
+
+The figures follow from the window. A peak at ``s`` is known at instant ``s + 256`` at the earliest, and a
+sample is lost 1024 instants after it was written.
+
+* LTE FDD. The SSS is the symbol before the PSS, ``s - 274`` to ``s - 19``, and is overwritten from
+  ``s + 750``.
+* LTE TDD. The SSS lies three symbols before the PSS (256 + 20 + 256 + 18 + 256 + 18 = 824 samples) and is
+  overwritten from ``s + 200``, before the peak is known. We fetch the SSS of the next half frame instead, which
+  is ready at ``s + F/2 - 569`` (18,631 for 10 ms), and invert its subframe decision.
+* NR. The SSB is PSS, PBCH, SSS, PBCH in four consecutive symbols. All three are in the window together from
+  ``s + 1077`` to ``s + 1297``. The job waits for that interval in the queue and does not hold the FFT.
+
+For TDD and NR the deadline keeps 32 instants (about 11,000 cycles) before the first fetched sample is lost,
+so the job has time to finish its fetches. A candidate whose deadline has passed, or whose first sample lies
+before the first instant written after reset, is dropped and counted. The TDD deadline is ``F/2 + 168``
+instants after the PSS start, which stays below the 20,480 instants that frame offset arithmetic allows as long
+as ``F`` is at most 40,000.
+
+The 256x34 macro is split into three circular regions: FDD at addresses 0 to 63, NR 64 to 127 and TDD 128 to
+255. TDD gets the largest region because its candidates wait about half a frame. Within a class, arrival order
+equals deadline order, so the queue keeps only the head of each region in registers and hands the ID detector
+the ready head with the earliest deadline (ties go to FDD, then NR, then TDD). A candidate that arrives at a
+full region is dropped and counted.
+
+FFT
+---
+
+The detector fetches 256 samples of the job's stream from the symbol's first sample (32 window reads of eight
+instants) and transforms them in the FFT memory pair, which holds 256 complex points of 16-bit I and Q, two
+points a word. The transform is defined bit for bit::
+
+    input   x16[t] = (xI[t] << 6) + j (xQ[t] << 6),  t = 0..255, in bit-reversed order
+    stages  s = 0..7, h = 2^s, radix-2 decimation in time
+    twiddle W = wr + j wi for butterfly (a, a+h), j = a mod h,
+            wr = round(16384 cos(2 pi j (128/h) / 256)),
+            wi = round(-16384 sin(2 pi j (128/h) / 256))        (half away from zero)
+    product tr = (vr wr - vi wi + 8192) >>> 14
+            ti = (vr wi + vi wr + 8192) >>> 14                   (v = bottom input)
+    outputs top'    = ((ur + tr) >>> 1, (ui + ti) >>> 1)
+            bottom' = ((ur - tr) >>> 1, (ui - ti) >>> 1)
+
+Output ``X[k]`` is in natural order, and subcarrier ``m`` (negative allowed) is bin ``m mod 256``. The bins are
+15 kHz apart. Inputs are at most 2^13, and each stage halves, so all values fit 16 signed bits.
+
+Cell search
+-----------
+
+A search scores a hypothesis ``h`` by correlating known +1/-1 (SSS) or QPSK (DMRS) values with the FFT
+bins and taking the magnitude of the sum, ``metric_h = mag(Re S_h, Im S_h)``. The largest metric wins, and ties
+go to the lowest hypothesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - Search
+     - Hypotheses
+     - Sequence and placement
+   * - LTE SSS
+     - ``h = 2 N_ID1 + (subframe = 5)``, ``N_ID1`` 0 to 167 (336), with ``N_ID2 = p``
+     - ``d(n)``, ``n`` 0 to 61, from 3GPP TS 36.211, section 6.11.2.1. Subcarrier ``n - 31`` for ``n < 31``,
+       ``n - 30`` above (DC unused). ``S_h = sum X[bin] d(n)``
+   * - NR SSS
+     - ``N_ID1`` 0 to 335, with ``N_ID2 = p - 3``
+     - ``d(n)``, ``n`` 0 to 126, from 3GPP TS 38.211, section 7.4.2.3, at subcarrier ``n - 64``
+   * - NR PBCH DMRS
+     - ``ibar = i_ssb + 4 hf``, 0 to 7 (``L_max = 4``)
+     - ``r(m)`` from 3GPP TS 38.211, section 7.4.1.4.1 with the Gold sequence of section 5.2.1,
+       unnormalized, ``c_init = 2^11 (ibar+1)(floor(PCI/4)+1) + 2^6 (ibar+1) + (PCI mod 4)``. Mapped by
+       section 7.4.3.1 in order of ``m`` (0 to 143) with ``v = PCI mod 4``: symbol 1 at ``k = 4j + v``,
+       ``j`` 0 to 59. Symbol 2 (the SSS symbol) at ``k = 4j + v`` then ``k = 192 + 4j + v``, ``j`` 0 to 11
+       each. Symbol 3 at ``k = 4j + v``, ``j`` 0 to 59. SSB subcarrier ``k`` is bin ``(k - 120) mod 256``.
+       ``S_h = sum Y[bin] conj(r(m))`` over the three symbols
+
+``PCI = 3 N_ID1 + N_ID2``. An LTE job transforms the SSS symbol, searches and decides. An NR job transforms the
+SSS symbol and searches it, then transforms the three PBCH-bearing symbols in turn, accumulating all eight DMRS
+hypotheses, and decides ``i_ssb`` and the half-frame bit. The result carries stream, RAT, PCI, SSB index, half
+frame, class, ``P16`` and ``mag9``. For LTE the half frame is 1 when the SSS says subframe 5. For TDD the
+decision belongs to the next half frame, so timing receives its inverse.
+
+Frame offset
+------------
+
+``frame_ref`` marks the local 10 ms boundary, at any phase between strobes. Ingest latches the index of the
+last strobe before it (``ref_index``, where a strobe in the same cycle counts with phase 0) and the cycles since
+that strobe (``ref_phase``, 0 to 511, saturating), and converts them::
+
+    ref_frac = min(15, (ref_phase * PHASE_SCALE) >> 16)       PHASE_SCALE = 2983 = round(2^20 / 351.5625)
+    ref16    = (16 * ref_index + ref_frac) mod 2^20
+
+The subtraction waits until the cell is identified, because only then is its half frame known::
+
+    D     = (P16 - ref16) mod 2^20,  less 2^20 when D >= 16 * 45056
+    dsub  = d0 + hf * F/2
+    offset = (D - 16 * dsub) mod 16F
+
+``offset`` is the cell's frame start after the latest ``frame_ref``, in 1/16 sample, and fits 20 bits
+(``16F`` is at most 640,000). ``d0`` is the PSS start within the frame for a half frame of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Cell
+     - ``d0``
+     - PSS position
+   * - LTE FDD
+     - 1664
+     - last symbol of slot 0 (276 + 5 x 274 + 18)
+   * - LTE TDD
+     - 4408
+     - third symbol of subframe 1 (3840 + 276 + 274 + 18)
+   * - NR, ``i_ssb`` 0, 1, 2, 3
+     - 568, 2214, 4408, 6054
+     - SSB case A at 15 kHz, symbols 2, 8, 16 and 22
+
+A negative ``D`` means the peak came before the latest reference. That window is 20,480 instants, so frame
+references must come at most 45,055 instants apart and a cell must be identified within 20,480 instants of its
+peak.
+
+For example, let ``frame_ref`` come 176 cycles after the strobe of instant ``R``, so ``ref_frac`` =
+(176 x 2983) >> 16 = 8 and ``ref16 = 16R + 8``, half a sample after ``R``. An FDD cell whose frame starts 1000
+samples after the reference has its subframe 0 PSS at ``R + 2664.5``, which gives ``P16 = 16R + 42,632`` and
+``D = 42,624``. Then ``offset = 42,624 - 16 x 1664 = 16,000``, which is 1000 samples. The subframe 5 PSS,
+19,200 instants later, gives the same offset with ``hf = 1``.
+
+Tracker and vote
+----------------
+
+A 4-bit period counter advances at each period start (a ``frame_ref`` that ingest latches), and its value is
+the slot that the new measurements go to. Row ``r`` of the cell table holds cell ``r``, and row ``r`` of history
+bank ``b`` holds its slots ``2b`` (bits ``[31:0]``) and ``2b + 1`` (bits ``[63:32]``). A cell is keyed by
+stream, RAT, PCI and SSB index (0 for LTE).
+
+At a period start the tracker first sweeps all 256 rows, invalidates the new period's slot and frees every
+cell whose 16 slots are then all invalid. Only then does it write measurements of the new period. A measurement
+looks up its cell (one row a cycle), or allocates the lowest free row, writes its cell table entry and clears
+its history. With no free row it is dropped and counted. It is then written into the slot of its row
+(read-modify-write), and the row is voted.
+
+The vote reads row ``r`` of all eight banks in one cycle. For each valid slot ``i`` it counts the valid slots
+``j`` (``i`` included) that lie within ``VOTE.vote_tol`` of it on the frame circle::
+
+    diff = (t_i - t_j) mod 16F,   dist = min(diff, 16F - diff),   votes_i = #{ j : dist <= vote_tol }
+
+The slot with the most votes wins, ties going to the most recent slot. A report is made when the winner has at
+least ``VOTE.vote_min`` votes. An LTE cell whose SSS is misread in 3 of 16 periods holds 13 slots at ``T`` and 3
+at ``T + F/2``, so ``T`` wins 13 to 3. Because old slots expire after 16 periods, a cell that moves or stops
+is forgotten within 16 periods.
+
+Field widths
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Quantity
+     - Bits
+     - Reason
+   * - Scaled sample
+     - 8 + 8
+     - I and Q after scaling
+   * - Lane accumulator
+     - 18
+     - 32 taps of at most 2048
+   * - Correlation ``CI``, ``CQ``
+     - 21
+     - 256 taps of at most 2048, signed
+   * - Magnitude
+     - 20
+     - at most 2^19 + 2^18
+   * - Timing (``P16``, ``ref16``)
+     - 20
+     - 16-bit instant and 4 fraction bits
+   * - Candidate
+     - 34
+     - stream 2, PSS 3, ``P16`` 20, ``mag9`` 9
+   * - Frame offset
+     - 20
+     - below ``16F`` = 640,000
+   * - Measurement (history slot)
+     - 32
+     - valid, offset 20, quality 9
+   * - Report
+     - 64
+     - row, cell key, offset, votes, period, quality
+
+The exact layouts of the history slot, the cell table word and the report are given in the interface
+specification, section Tracker words.
+
+
+Memories
+========
+
+All macros are single-port kit memories with ``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in`` and
+``rd_out``, pins on one side edge on M4, blockage on M1 to M4, and a typical-only timing view (218 ps from clock
+to read data). Each macro sits in the wrapper ``sftd_sram``, which adds the BIST multiplexer and comparator,
+offers separate read and write ports and asserts that they are never used in the same cycle. The 1R1W need of
+the window and the FFT memories is met by their access schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 8 18 12 14
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Area (um2)
+     - BIST number
+   * - ``fakeram7_128x64``
+     - window banks, FFT pair
+     - 10
+     - 16.72 x 21.60
+     - 3,612
+     - 0 to 9
+   * - ``fakeram7_64x256``
+     - coefficients
+     - 1
+     - 33.25 x 46.80
+     - 1,556
+     - 10
+   * - ``fakeram7_256x34``
+     - candidates
+     - 1
+     - 8.93 x 42.00
+     - 375
+     - 11
+   * - ``fakeram_256x64``
+     - cell table, history 0 to 7
+     - 9
+     - 16.72 x 42.00
+     - 6,320
+     - 12, 13 to 20
+
+The macros take 11,863 um2. A window bank is written once an instant and the correlator never reads in that
+cycle, because ingest writes only while the correlator is idle and the sweep of that instant starts in the next
+cycle. The FFT reads one memory of the pair and writes the other in each stage. The tracker's nine macros share
+their row address, so a vote reads one row of all eight history banks at once.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Clock
+     - Functional
+     - Shift and capture
+     - Memory BIST
+     - Domain
+   * - ``clk``
+     - 740.7 ps (1.35 GHz)
+     - 10 ns
+     - 740.7 ps
+     - all datapath, registers, BIST
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+     - APB slave, coefficient staging, ID
+   * - ``tck``
+     - 40 ns
+     - 40 ns
+     - 40 ns
+     - TAP
+
+The modes are ``func``, ``shift``, ``capture`` and ``mbist``, each with its constraints. In ``func`` and
+``mbist`` the three clocks are asynchronous. In ``shift`` and ``capture`` the tester drives ``clk`` and ``pclk``
+from one source with the same waveform, and we time them together, so a chain step between the two domains
+is checked for setup and hold. ``tck`` stays asynchronous, and the TAP holds the scan instruction.
+
+A register that the core reads lives in the ``clk`` domain and is written through a toggle handshake from
+the APB side. Single-bit crossings use the two-flop wrapper ``sftd_sync``, and the APB and coefficient
+transfers use request and acknowledge toggles with the data held stable. Clock gates are kit ICG cells inside
+the wrapper ``sftd_clock_gate``, with ``scan_en`` on their test enable. They gate each lane group (open while
+the group sweeps, plus one cycle), the ID detector datapath (while a job runs) and the vote compare tree (while
+a vote runs). Registers behind a gate hold no state that a reset must clear, because a closed gate gives them
+no edge during reset.
+
+The clock pins sit on the north edge near the middle. The ``clk`` tree spans the whole block, with each lane
+group's gate at the root of its own region, so a closed group stops its whole subtree. The port registers on
+the west and east edges must see the tree's mean arrival, and their insertion delay is kept small because it
+counts against the port budgets. The stage budget allows up to about 360 ps of insertion delay. The ``pclk`` and
+``tck`` trees stay in the north part of the block, where the APB slave and the TAP are placed.
+
+
+Resets
+======
+
+``rst_n`` resets the core, ``presetn`` the APB side and ``trst_n`` the TAP. All are asynchronous and active low
+at the pins. The kit's scan flops have no asynchronous reset, so ``rst_n`` and ``presetn`` pass through
+two-flop synchronizers (``sftd_reset_sync``) and act synchronously. In scan mode the synchronizers are bypassed,
+so the tester controls both resets. Each of the two is also synchronized into the other clock domain, because
+each ``clk``/``pclk`` handshake is cleared at both ends while either reset is asserted. A reset of one end
+alone would otherwise repeat or invent a transfer. The TAP must reset without ``tck``, so its state,
+instruction and mode registers are non-scan flops that ``trst_n`` clears asynchronously.
+
+After ``rst_n`` the tracker clears the valid bits of its nine macros in 256 cycles, ingest restarts the instant
+count and the window fill, and no peak is issued before the first ``frame_ref`` has been latched and 258
+instants have been written. The coefficient memory is not cleared and keeps its contents. ``presetn`` alone
+never changes a register that the core uses. The minimum lengths (``rst_n`` and ``presetn`` 60 ns at nominal
+clocks, ``trst_n`` 10 ns) and what each reset alone does at the ports are derived in the interface
+specification, section Resets.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The block is a rectangle of aspect 1.5:1 with the long side running west to east, starting at 63%
+utilization (cells and macros over the core area, the measure that sign-off reports). At about 80,000 cells we
+expect about 13,000 um2 of cells, and with 11,863 um2 of macros the core is::
+
+    area   = (13,000 + 11,863) / 0.63 = 39,500 um2
+    width  = sqrt(1.5 x 39,500) = 243 um,   height = 243 / 1.5 = 162 um
+
+The cell area is an estimate. The first synthesis at full size sets the real figure, and the outline follows it.
+
+Macro placement
+---------------
+
+A 256x64 macro is 42 um tall and is placed only in R0 or MY, because its pins are on one side edge. Four in a
+column take 168 um and do not fit in 162 um. Three with a 2.5 um halo take 141 um, so the tracker is three
+columns of three. Eight window banks and the coefficient memory in one column would take 219.6 um, so the west
+macros form two blocks of 2 x 2 banks with the coefficient memory between them (133.2 um, or 148.2 um with
+halos). Each pin side keeps a channel of at least 10 um for pin access and hold buffers.
+
+::
+
+     north:  APB              clk  pclk  tck  JTAG
+     +---------------------------------------------------------------+
+     | in  | window banks | rot |  lane group 0  | FFT  | hist | hist |
+     | reg | 0-3 (pins E) |     |  lane group 1  | pair | col  | col  | fwd
+     |     | coef RAM     | ========= forward pipeline =========>| out  |
+     | ing | window banks | rot |  lane group 2  | cand | vote | cell | rpt
+     |     | 4-7 (pins E) |     |  lane group 3  | iddet| tree | tbl  |
+     +---------------------------------------------------------------+
+     south:               scan_in[15:0]  scan_en  scan_out[15:0]
+
+The west third holds ingest at the pins and the nine macros that feed the lanes, their pin sides facing east.
+The middle third holds the four lane groups stacked north to south, each a compact region, so the
+accumulate loops stay local. Window and coefficient data are registered beside the macros and again at each
+group. The ID detector, the FFT pair and the candidate queue sit east of the lanes. In the east third the two
+inner tracker columns face the vote compare tree in the channel between them, and the outer column (cell table
+and two history banks) faces the report queue and the east pins. The forward pipeline runs along the middle,
+its two repeater registers in placement regions at a third and two thirds of the width.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length per pin
+   * - West
+     - ``smp_in_valid``, ``smp_in_data``, ``frame_ref``
+     - 98
+     - 1.65 um over 162 um
+   * - East
+     - ``fwd_valid``, ``fwd_data``, ``rpt_valid``, ``rpt_data``, ``rpt_ready``
+     - 131
+     - 1.24 um over 162 um
+   * - North
+     - APB, JTAG, clocks and resets
+     - 91
+     - 2.67 um over 243 um
+   * - South
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - 7.4 um over 243 um
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, straps on M5 to M7 over macros and logic, and M8 and
+M9 straps fed from bumps on a 50 um grid, VDD and VSS alternating in a checkerboard. The drop analysis feeds
+each rail only at its own bump sites.
+
+Static drop may be 3% per rail at 1.25 times peak power. Drop scales with current, so the limit at the
+workload's peak is 3% / 1.25 = 2.4%, which is 15 mV of the 0.63 V supply at the slow corner. Peak is all four
+streams searching with identification and voting active. The lanes, about 60% of the cells, switch only during
+the 192 cycles of a sweep, so a run average is about 0.40 + 0.60 x 0.546 = 0.73 of the sweep power. The power
+window therefore lies inside one sweep with the FFT and a vote running, and the workload run prints it as
+``peak_from_ns`` and ``peak_to_ns``. The macros count 2.0 mW for each 256x64 and the 64x256, 1.5 mW for each
+128x64 and 1.2 mW for the 256x34, 36.2 mW in all.
+
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Register to register
+     - about 650 ps
+     - 740.7 ps less 22 ps setup uncertainty is 718.7 ps. A 5% derate on a 650 ps path costs 33 ps, which
+       leaves about 36 ps for the derate on the clock insertion delay (10% of it, so up to 360 ps)
+   * - Macro read
+     - about 240 ps
+     - 218 ps typical plus 10% for a typical-only view. Read data goes straight into a register
+   * - West inputs
+     - about 400 ps inside
+     - 740.7 ps less 300 ps input delay and 22 ps, derated. Inputs end at registers beside the pins
+   * - East outputs
+     - about 330 ps inside
+     - 740.7 ps less 370 ps output delay and 22 ps, derated, including the clock insertion delay at the output
+       registers, which sit beside the pins
+   * - APB
+     - 5.5 ns inside
+     - 10 ns less 4.5 ns each way
+   * - JTAG, scan ports
+     - half the period
+     - 20 ns on ``tck``, 5 ns in scan
+   * - Forward latency
+     - 5 cycles, limit 6
+     - west input, scaling, two repeaters, east output. The same for all samples, one stage to spare
+   * - Search load
+     - 54.6%, limit 55%
+     - 6 PSS x 32 cycles = 192 of 351.5625 cycles per instant
+   * - Memory BIST
+     - about 9,000 cycles, limit 50,000
+     - 10 x 256 = 2,560 cycles of March C- plus about 120 ``tck`` cycles of TAP access at 54 ``clk`` cycles each
+
+SLVT cells may be at most 35% of all cells, so LVT is the base flavour and SLVT is used only on paths that need
+it. Timing closes in all modes at the slow corner with OCV, and hold also at the fast corner. Figures that
+rest on the typical-only macro view are estimates.
+
+``LANES`` is 32. The architecture accepts 8 to 32 in steps of eight after trial synthesis. Eight lanes take
+about 45% of the cells off, but the streams are then searched in turn.
+
+
+Test access
+===========
+
+Scan has 16 chains stitched in placement order, with lengths within one flop. A chain may step between the
+``clk`` and ``pclk`` domains through a lockup latch. The TAP, its data registers and the first stage of each
+synchronizer are not scanned. ``scan_en`` is the shift enable and the test enable of the clock gates. While the
+TAP holds the SCAN instruction, ``scan_mode`` bypasses the reset synchronizers and holds the macros'
+``ce_in`` low, so scan does not write a macro.
+
+The TAP implements the IEEE 1149.1 state machine with IDCODE, BYPASS and two private instructions, SCAN and
+MBIST. Boundary scan belongs to the chip TAP. ``jtag_tdo`` is launched on the rising edge of ``tck``, and the
+chip TAP retimes it to the falling edge.
+
+Memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) with all-0 and all-1
+data, one operation a cycle, with one engine for each macro size and all four engines at once. Each wrapper
+compares the read data and keeps a sticky fail bit. The deepest macros have 256 words, so a run takes
+2,560 cycles plus the pipeline. The TAP starts a run and reads done and the 21 fail bits. BIST destroys the
+memory contents, so the core must be reset before functional use.

@@ -1,0 +1,5 @@
+"""Bit-accurate reference model of Kazanlak-SFTD."""
+
+from .run import ModelError, RunResult, run
+
+__all__ = ["ModelError", "RunResult", "run"]

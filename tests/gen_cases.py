@@ -1,0 +1,465 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases/ from planted LTE and NR cells."""
+
+import argparse
+import shutil
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+REPO = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(REPO / "model"))
+
+from sftd_model import casefiles, sequences  # noqa: E402
+from sftd_model import datapath as dp  # noqa: E402
+from sftd_model import registers as reg  # noqa: E402
+from sftd_model.run import run  # noqa: E402
+from sftd_model.tracker import CELL_TABLE, describe_report  # noqa: E402
+
+CASES_DIR = REPO / "tests" / "cases"
+SYMBOL = 256
+CP = 18
+
+
+@dataclass
+class Cell:
+    stream: int
+    kind: str
+    pci: int
+    start: float
+    amplitude: float
+    phase: float = 0.0
+    ssbs: tuple = ((0, 0),)
+    every_other_frame: bool = False
+    swap_sss: bool = False
+
+
+@dataclass
+class Case:
+    name: str
+    seed: int
+    instants: int
+    frame_len: int
+    cells: list
+    first_ref: int
+    ref_phase: int
+    gaps: str = "fixed"
+    shift: tuple = (4, 4, 4, 4)
+    noise: tuple = (5.0, 5.0, 5.0, 5.0)
+    impulses: tuple = ()
+    vote: tuple = (16, 1)
+    phase_scale: int = 5243
+    preload: list = field(default_factory=list)
+    preload_from: object = None
+
+
+# OFDM synthesis
+def symbol_samples(subcarriers, values, delay):
+    """CP plus 256 useful samples of one symbol, delayed by a fraction of a sample."""
+    spectrum = np.zeros(SYMBOL, dtype=complex)
+    spectrum[np.asarray(subcarriers) % SYMBOL] = values * np.exp(-2j * np.pi * np.asarray(subcarriers)
+                                                                * delay / SYMBOL)
+    useful = np.fft.ifft(spectrum) * SYMBOL
+    return np.concatenate([useful[-CP:], useful])
+
+
+def add_symbol(signal, useful_start, subcarriers, values):
+    whole = int(np.floor(useful_start))
+    waveform = symbol_samples(subcarriers, values, useful_start - whole)
+    first = whole - CP
+    low = max(first, 0)
+    high = min(first + len(waveform), len(signal))
+    if low < high:
+        signal[low:high] += waveform[low - first:high - first]
+
+
+def frame_starts(cell, frame_len, instants):
+    first_frame = int(np.floor(-cell.start / frame_len)) - 2
+    last_frame = int(np.ceil((instants - cell.start) / frame_len)) + 1
+    for frame in range(first_frame, last_frame + 1):
+        if not (cell.every_other_frame and frame % 2):
+            yield cell.start + frame * frame_len
+
+
+def cell_symbols(cell, frame_len, instants, rng):
+    """(useful start, subcarriers, values) of every symbol that the cell sends inside the run."""
+    half = frame_len // 2
+    nid1, nid2 = divmod(cell.pci, 3)
+    symbols = []
+    for frame_start in frame_starts(cell, frame_len, instants):
+        if cell.kind in ("fdd", "tdd"):
+            pss_d0, sss_back = (dp.D0_LTE_FDD, 274) if cell.kind == "fdd" else (dp.D0_LTE_TDD, 824)
+            for hf in range(2):
+                pss_at = frame_start + pss_d0 + hf * half
+                subframe = 5 if hf ^ cell.swap_sss else 0
+                symbols.append((pss_at, sequences.LTE_SUBCARRIERS, sequences.lte_pss(nid2)))
+                symbols.append((pss_at - sss_back, sequences.LTE_SUBCARRIERS,
+                                sequences.lte_sss(nid1, nid2, subframe)))
+        else:
+            dmrs_k = sequences.pbch_dmrs_subcarriers(cell.pci)
+            data_k = sequences.pbch_data_subcarriers(cell.pci)
+            for ssb, hf in cell.ssbs:
+                pss_at = frame_start + dp.D0_NR[ssb] + hf * half
+                dmrs = sequences.pbch_dmrs(cell.pci, ssb + 4 * hf) / np.sqrt(2)
+                parts = (dmrs[:60], dmrs[60:84], dmrs[84:])
+                symbols.append((pss_at, sequences.NR_SUBCARRIERS, sequences.nr_pss(nid2)))
+                symbols.append((pss_at + 548, sequences.NR_SUBCARRIERS, sequences.nr_sss(nid1, nid2)))
+                for number, symbol_at in ((0, pss_at + 274), (1, pss_at + 548), (2, pss_at + 822)):
+                    data = ((1 - 2 * rng.integers(0, 2, len(data_k[number])))
+                            + 1j * (1 - 2 * rng.integers(0, 2, len(data_k[number])))) / np.sqrt(2)
+                    symbols.append((symbol_at, np.concatenate([dmrs_k[number], data_k[number]]),
+                                    np.concatenate([parts[number], data])))
+    return [s for s in symbols if -SYMBOL <= s[0] < instants + CP]
+
+
+def pss_starts(cell, frame_len, instants):
+    """Useful start of every PSS that the cell sends inside the run."""
+    half = frame_len // 2
+    starts = []
+    for frame_start in frame_starts(cell, frame_len, instants):
+        if cell.kind in ("fdd", "tdd"):
+            d0 = dp.D0_LTE_FDD if cell.kind == "fdd" else dp.D0_LTE_TDD
+            starts += [frame_start + d0 + hf * half for hf in range(2)]
+        else:
+            starts += [frame_start + dp.D0_NR[ssb] + hf * half for ssb, hf in cell.ssbs]
+    return sorted(s for s in starts if 0 <= s < instants)
+
+
+def synthesize(case, rng):
+    samples = np.zeros((case.instants, 4, 2), dtype=np.int64)
+    for stream in range(4):
+        signal = np.zeros(case.instants, dtype=complex)
+        for cell in case.cells:
+            if cell.stream != stream:
+                continue
+            gain = cell.amplitude * np.exp(1j * cell.phase)
+            for start, subcarriers, values in cell_symbols(cell, case.frame_len, case.instants, rng):
+                add_symbol(signal, start, subcarriers, gain * values)
+        sigma = case.noise[stream]
+        signal += sigma * (rng.standard_normal(case.instants) + 1j * rng.standard_normal(case.instants))
+        for impulse_stream, instant, value in case.impulses:
+            if impulse_stream == stream:
+                signal[instant] = value
+        quantized = np.clip(np.rint(np.stack([signal.real, signal.imag], axis=1)), -2048, 2047)
+        samples[:, stream, :] = quantized.astype(np.int64)
+    return samples
+
+
+# strobes and frame reference
+def make_gaps(case, rng):
+    if case.gaps == "workload":
+        index = np.arange(case.instants)
+        return list(351 + ((index + 1) * 9 // 16 - index * 9 // 16))
+    if case.gaps == "jitter":
+        return list(rng.integers(200, 208, case.instants))
+    return [200] * case.instants
+
+
+def make_refs(case):
+    refs = []
+    instant = case.first_ref
+    while instant < case.instants:
+        refs.append((instant, case.ref_phase))
+        instant += case.frame_len
+    return refs
+
+
+# APB setup
+def coefficient_writes():
+    coef = [dp.quantize_coefficients(p) for p in range(dp.NUM_PSS)]
+    words = dp.coefficient_words([c[0] for c in coef], [c[1] for c in coef])
+    writes = []
+    for address, word in enumerate(words):
+        for part in range(8):
+            writes.append((reg.COEF_DATA + 4 * part, (word >> (32 * part)) & 0xFFFFFFFF))
+        writes.append((reg.COEF_LOAD, address))
+    return writes
+
+
+def setup_writes(case, threshold):
+    writes = [(reg.FRAME_LEN, case.frame_len)]
+    if case.phase_scale != reg.Config().phase_scale:
+        writes.append((reg.PHASE_SCALE, case.phase_scale))
+    writes.append((reg.THRESHOLD, threshold))
+    writes.append((reg.VOTE, case.vote[0] | (case.vote[1] << 8)))
+    for stream in range(4):
+        tdd = int(any(c.stream == stream and c.kind == "tdd" for c in case.cells))
+        writes.append((reg.STREAM_CFG + 4 * stream, case.shift[stream] | (tdd << 4)))
+    writes += coefficient_writes()
+    for macro, row, data in case.preload:
+        writes += [(reg.TABLE_SEL, (macro << 8) | row), (reg.TABLE_DATA_LO, data & 0xFFFFFFFF),
+                   (reg.TABLE_DATA_HI, data >> 32), (reg.TABLE_CMD, 1)]
+    writes.append((reg.CTRL, 3))
+    return writes
+
+
+def pick_threshold(case, samples):
+    """Midway (geometric) between the weakest planted PSS peak and the strongest other local maximum."""
+    coef = [dp.quantize_coefficients(p) for p in range(dp.NUM_PSS)]
+    weakest = None
+    strongest_other = 0
+    for stream in range(4):
+        x_i = dp.scale(samples[:, stream, 0], case.shift[stream])
+        x_q = dp.scale(samples[:, stream, 1], case.shift[stream])
+        for pss in range(dp.NUM_PSS):
+            mag = dp.magnitude(*dp.correlate(x_i, x_q, coef[pss][0], coef[pss][1]))
+            planted = np.zeros(len(mag), dtype=bool)
+            for cell in case.cells:
+                if cell.stream != stream or planted_pss(cell) != pss:
+                    continue
+                for start in pss_starts(cell, case.frame_len, case.instants):
+                    position = int(round(start))
+                    if position + 257 >= case.instants or position < 2:
+                        continue
+                    peak = mag[position - 2:position + 3].max()
+                    weakest = peak if weakest is None else min(weakest, peak)
+                    planted[position - 2:position + 3] = True
+            other = np.where(planted, 0, mag)
+            strongest_other = max(strongest_other, int(other.max()))
+    threshold = int(np.sqrt(weakest * strongest_other))
+    margin = weakest / strongest_other
+    return threshold, weakest, strongest_other, margin
+
+
+def planted_pss(cell):
+    return cell.pci % 3 if cell.kind in ("fdd", "tdd") else 3 + cell.pci % 3
+
+
+# expected results against the planted cells
+def planted_cell(case, peak):
+    """The cell whose PSS lies nearest the peak on its stream and PSS index."""
+    cells = [c for c in case.cells if c.stream == peak.stream and planted_pss(c) == peak.pss]
+    return min(cells, key=lambda c: min(abs(s - peak.n) for s in pss_starts(c, case.frame_len, case.instants)))
+
+
+def check_against_plan(case, result, refs, gaps):
+    """Every peak identified as its planted cell, at its planted timing within 3/4 sample."""
+    modulus = 16 * case.frame_len
+    found = {}
+    for candidate in result.candidates:
+        peak = candidate.peak
+        cell = planted_cell(case, peak)
+        if candidate.measurement is None:
+            raise SystemExit(f"{case.name}: the PSS of cell {cell.pci} at {peak.n} gives no measurement")
+        identified = candidate.result
+        expected_rat = 0 if cell.kind in ("fdd", "tdd") else 1
+        if (identified["rat"], identified["pci"]) != (expected_rat, cell.pci):
+            raise SystemExit(f"{case.name}: cell {cell.pci} on stream {cell.stream} identified as "
+                             f"{identified}")
+        if expected_rat == 1:
+            ssb_hf = min(cell.ssbs, key=lambda s: abs((cell.start + dp.D0_NR[s[0]] + s[1]
+                                                       * case.frame_len / 2 - peak.n)
+                                                      % case.frame_len))
+            if (identified["ssb"], identified["hf"]) != ssb_hf:
+                raise SystemExit(f"{case.name}: SSB of cell {cell.pci} identified as {identified}")
+
+        ref_index = max(i for i, c in enumerate(result.ref_cycles) if c <= candidate.window[0])
+        ref_instant, ref_phase = refs[ref_index]
+        ref_time = ref_instant + ref_phase / gaps[ref_instant]
+        planted_offset = 16 * ((cell.start - ref_time) % case.frame_len)
+        if cell.swap_sss:
+            planted_offset += modulus // 2
+        error = (candidate.measurement.offset - planted_offset + modulus // 2) % modulus - modulus // 2
+        if abs(error) > 12:
+            raise SystemExit(f"{case.name}: offset of cell {cell.pci} is {error / 16:.2f} samples off")
+        found.setdefault((cell.stream, cell.pci), []).append(round(float(error) / 16, 2))
+    return found
+
+
+def expected_occurrences(case, refs):
+    count = 0
+    for cell in case.cells:
+        for start in pss_starts(cell, case.frame_len, case.instants):
+            sweep = int(round(start)) + 256
+            if refs[0][0] < sweep < case.instants:
+                count += 1
+    return count
+
+
+def build(case, out_dir, verbose=True):
+    if any(cell.kind == "nr" and cell.pci >= 512 for cell in case.cells):
+        raise SystemExit(f"{case.name}: NR PCIs from 512 up do not fit the 9-bit report field")
+    rng = np.random.default_rng(case.seed)
+    samples = synthesize(case, rng)
+    gaps = make_gaps(case, rng)
+    refs = make_refs(case)
+    threshold, weakest, other, margin = pick_threshold(case, samples)
+    if margin < 1.5:
+        raise SystemExit(f"{case.name}: weakest PSS peak {weakest} is too close to {other}")
+
+    case_dir = out_dir / case.name
+    case_dir.mkdir(parents=True, exist_ok=True)
+    if case.preload_from is not None:
+        first_pass = run(setup_writes(case, threshold), samples, gaps, refs)
+        case.preload = case.preload_from(case, first_pass)
+    writes = setup_writes(case, threshold)
+    casefiles.write_setup(case_dir / "setup.hex", writes)
+    casefiles.write_stim(case_dir / "stim.hex", samples)
+    casefiles.write_gaps(case_dir / "gaps.hex", gaps)
+    casefiles.write_refs(case_dir / "refs.hex", refs)
+
+    result = run(casefiles.read_setup(case_dir / "setup.hex"), casefiles.read_stim(case_dir / "stim.hex"),
+                 casefiles.read_gaps(case_dir / "gaps.hex"), casefiles.read_refs(case_dir / "refs.hex"))
+    planned = expected_occurrences(case, refs)
+    if len(result.peaks) != planned:
+        raise SystemExit(f"{case.name}: {len(result.peaks)} peaks for {planned} planted PSS")
+    errors = check_against_plan(case, result, refs, gaps)
+    entries = [(r.mask, r.word) for r in result.reports]
+    casefiles.write_expect(case_dir / "expect.hex", entries)
+
+    cycles = int(result.strobe_cycles[-1]) + gaps[-1]
+    if verbose:
+        print(f"{case.name}: {case.instants} instants, {cycles} cycles, threshold {threshold:#x} "
+              f"(peak {weakest}, other {other}), {len(result.peaks)} peaks, {len(entries)} reports, "
+              f"last report by cycle {result.last_activity}")
+        for key, values in errors.items():
+            print(f"  stream {key[0]} pci {key[1]}: offset error in samples {values}")
+        for entry in result.reports:
+            low, high = entry.candidate.window
+            print(f"  {describe_report(entry.word, entry.mask)}  (cycles {low}..{high})")
+    return result
+
+
+def copy_case(source, target, out_dir):
+    target_dir = out_dir / target
+    target_dir.mkdir(parents=True, exist_ok=True)
+    for path in (out_dir / source).iterdir():
+        shutil.copyfile(path, target_dir / path.name)
+
+
+# case plans
+def lte_cell(frame_len, stream, kind, pci, pss_at, hf, amplitude, phase, swap_sss=False):
+    d0 = dp.D0_LTE_FDD if kind == "fdd" else dp.D0_LTE_TDD
+    return Cell(stream, kind, pci, pss_at - d0 - hf * frame_len // 2, amplitude, phase,
+                swap_sss=swap_sss)
+
+
+def nr_cell(frame_len, stream, pci, pss_at, ssb, hf, amplitude, phase, every_other_frame=False):
+    return Cell(stream, "nr", pci, pss_at - dp.D0_NR[ssb] - hf * frame_len // 2, amplitude, phase,
+                ssbs=((ssb, hf),), every_other_frame=every_other_frame)
+
+
+def plans():
+    cases = []
+
+    frame = 2400
+    cases.append(Case(
+        "lte_fdd", seed=11, instants=2200, frame_len=frame, first_ref=300, ref_phase=57,
+        cells=[lte_cell(frame, 0, "fdd", 3 * 17 + 0, 320.0, 0, 70, 0.3),
+               lte_cell(frame, 1, "fdd", 3 * 101 + 1, 470.25, 1, 62, 2.1),
+               lte_cell(frame, 2, "fdd", 3 * 150 + 2, 640.5625, 0, 36, -1.2)],
+        shift=(4, 4, 3, 4), noise=(5.0, 5.0, 5.0, 6.0)))
+
+    cases.append(Case(
+        "lte_tdd", seed=12, instants=1450, frame_len=frame, first_ref=300, ref_phase=143,
+        gaps="jitter",
+        cells=[lte_cell(frame, 0, "tdd", 3 * 12 + 0, 350.75, 0, 70, 1.0),
+               lte_cell(frame, 1, "tdd", 3 * 77 + 2, 520.125, 1, 60, -2.5),
+               lte_cell(frame, 2, "fdd", 3 * 33 + 1, 430.375, 1, 65, 0.7),
+               lte_cell(frame, 3, "tdd", 3 * 160 + 1, 700.9375, 0, 80, 2.9)]))
+
+    cases.append(Case(
+        "nr_ssb", seed=13, instants=2320, frame_len=frame, first_ref=300, ref_phase=0,
+        cells=[nr_cell(frame, 0, 3 * 45 + 0, 330.0, 0, 0, 50, 0.4),
+               nr_cell(frame, 1, 3 * 111 + 1, 630.3125, 2, 1, 45, -1.9),
+               nr_cell(frame, 2, 3 * 150 + 2, 930.6875, 3, 0, 55, 2.6),
+               nr_cell(frame, 3, 3 * 7 + 1, 1230.5, 1, 1, 48, -0.3)]))
+
+    cases.append(Case(
+        "two_streams", seed=14, instants=1500, frame_len=frame, first_ref=300, ref_phase=199,
+        cells=[nr_cell(frame, 0, 3 * 123 + 2, 400.4375, 1, 0, 50, 1.3),
+               lte_cell(frame, 1, "fdd", 3 * 88 + 0, 600.8125, 0, 70, -0.8)],
+        shift=(4, 4, 0, 1), noise=(5.0, 5.0, 3.0, 6.0),
+        impulses=((2, 700, 2047 + 2047j), (2, 701, -2048 - 2048j), (2, 905, 150 - 129j),
+                  (3, 812, -2048 + 2047j), (3, 1013, 255 - 257j))))
+
+    cases.append(Case(
+        "alias_vote", seed=15, instants=2760, frame_len=frame, first_ref=250, ref_phase=100,
+        cells=[lte_cell(frame, 0, "fdd", 3 * 40 + 1, 300.375, 0, 70, 0.9, swap_sss=True),
+               nr_cell(frame, 1, 3 * 66 + 0, 500.625, 0, 0, 50, -2.2),
+               nr_cell(frame, 2, 3 * 160 + 2, 1650.1875, 2, 0, 52, 1.7, every_other_frame=True)],
+        preload_from=alias_vote_preload))
+
+    cases.append(Case(
+        "apb_coef", seed=16, instants=1960, frame_len=frame, first_ref=300, ref_phase=31,
+        gaps="jitter",
+        cells=[lte_cell(frame, 0, "fdd", 3 * 3 + 0, 320.6875, 1, 66, -0.4),
+               lte_cell(frame, 1, "fdd", 3 * 140 + 1, 400.0625, 0, 72, 2.2),
+               lte_cell(frame, 2, "fdd", 3 * 99 + 2, 480.5, 1, 64, 1.1)]))
+
+    cases.append(Case(
+        "workload", seed=17, instants=1450, frame_len=frame, first_ref=280, ref_phase=176,
+        gaps="workload", phase_scale=2983, shift=(4, 4, 3, 4),
+        cells=[lte_cell(frame, 0, "fdd", 3 * 5 + 2, 300.5, 0, 70, 0.2),
+               nr_cell(frame, 1, 3 * 99 + 0, 330.1875, 0, 1, 50, -1.4),
+               lte_cell(frame, 2, "tdd", 3 * 140 + 1, 420.8125, 1, 36, 2.4),
+               lte_cell(frame, 3, "fdd", 3 * 60 + 1, 520.25, 0, 65, -2.8),
+               lte_cell(frame, 3, "fdd", 3 * 41 + 2, 700.5625, 1, 60, 0.6)]))
+
+    cases.append(Case(
+        "reset_core", seed=18, instants=1300, frame_len=frame, first_ref=290, ref_phase=77,
+        gaps="jitter",
+        cells=[lte_cell(frame, 0, "fdd", 3 * 9 + 0, 320.5, 1, 68, 1.5),
+               nr_cell(frame, 1, 3 * 50 + 1, 150.25, 0, 0, 50, -0.6),
+               lte_cell(frame, 2, "fdd", 3 * 130 + 2, 700.75, 0, 70, -2.0)]))
+
+    return cases
+
+
+def history_word(offset, quality):
+    return (1 << 31) | (offset << 11) | quality
+
+
+def cell_word(key):
+    stream, rat, pci, ssb = key
+    return (1 << 63) | (stream << 61) | (rat << 60) | (pci << 51) | (ssb << 48)
+
+
+def history_writes(row, slots):
+    """slots: 16 entries of (offset, quality) or None, written as the eight bank words of one row."""
+    writes = []
+    for bank in range(8):
+        data = 0
+        for half in range(2):
+            entry = slots[2 * bank + half]
+            if entry is not None:
+                data |= history_word(*entry) << (32 * half)
+        writes.append((bank, row, data))
+    return writes
+
+
+def alias_vote_preload(case, first_pass):
+    """History that the alias measurements of cell 0 must lose to, a cell to free, and a cell to age."""
+    modulus = 16 * case.frame_len
+    measured = {c.peak.stream: c.measurement for c in first_pass.candidates if c.measurement}
+    spread = [0, 1, -1, 2, 0, -2, 1, 0, 3, -1, 0, 2, -3, 1, 0, -1]
+
+    alias = measured[0]
+    true_offset = (alias.offset + 8 * case.frame_len) % modulus
+    aged = measured[2]
+    writes = [(CELL_TABLE, 0, cell_word(alias.key))]
+    writes += history_writes(0, [((true_offset + spread[s]) % modulus, 40 + s) for s in range(16)])
+    writes += [(CELL_TABLE, 1, cell_word((3, 1, 3 * 25 + 1, 2)))]
+    writes += history_writes(1, [(1234, 60) if s == 1 else None for s in range(16)])
+    writes += [(CELL_TABLE, 2, cell_word(aged.key))]
+    writes += history_writes(2, [((aged.offset + spread[15 - s]) % modulus, 80 + s) for s in range(16)])
+    return writes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args()
+    for case in plans():
+        if not args.cases or case.name in args.cases:
+            build(case, args.out)
+    if not args.cases or "reset_core" in args.cases:
+        for name in ("reset_apb", "reset_all"):
+            copy_case("reset_core", name, args.out)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,16 @@
+# Team tools: synthesis (gatesyn), place and route (laypnr), simulation (poppy), equivalence (eqcheck)
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# synthesis: one Tcl script, settings passed in the environment
+SYNTH_THREADS ?= 4
+SYNTH_RUN = $(SYNTH_TOOL) $(TOOLS_DIR)synth.tcl
+
+# place and route: each stage is an OpenROAD Tcl script
+PNR_THREADS ?= 8
+PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit

@@ -1,0 +1,43 @@
+# Kit views and wire values shared by the layout stages
+
+foreach lef [list $env(TECH_LEF) {*}$env(CELL_LEFS) {*}$env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib $env(SLOW_LIBS) {
+  read_liberty $lib
+}
+
+proc load_checkpoint {path} {
+  read_db $path
+  read_sdc $::env(FLOW_SDC)
+  set_wire_values
+}
+
+# The kit leaves M8 and M9 without resistance, which the drop analysis refuses; take the
+# extraction rules' values.
+proc set_wire_values {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc write_checkpoint_files {stage} {
+  set out $::env(FLOW_OUT_DIR)
+  write_db $out/$stage.odb
+  write_def $out/$stage.def
+}
+
+# west: samples and frame reference; east: forwarded samples and reports; north: APB, JTAG,
+# clocks and resets; south: scan
+proc place_ports_on_edges {} {
+  foreach {edge patterns} {
+    left {smp_in_* frame_ref}
+    right {fwd_* rpt_*}
+    top {apb_* jtag_* clk pclk tck rst_n presetn trst_n}
+    bottom {scan_*}
+  } {
+    set names [lmap port [get_ports $patterns] {get_name $port}]
+    set_io_pin_constraint -pin_names $names -region $edge:*
+  }
+  place_pins -hor_layers M4 -ver_layers M5
+}

@@ -1,0 +1,66 @@
+# Kit files and flow settings, by stage
+
+DESIGN := sftd
+BUILD_DIR ?= build/$(DESIGN)
+LAYOUT_DIR = $(BUILD_DIR)/layout
+
+# ASAP7 kit
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF_DIR = $(PLATFORM_DIR)/lef
+TECH_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+MACROS = fakeram7_128x64 fakeram7_64x256 fakeram7_256x34 fakeram_256x64
+
+# slow corner (SS, 0.63 V, 100 C), LVT first as the base flavour, then RVT and SLVT
+vt_libs = $(foreach group,AO_$(1)VT_SS_nldm_211120 INVBUF_$(1)VT_SS_nldm_220122 OA_$(1)VT_SS_nldm_211120 \
+  SIMPLE_$(1)VT_SS_nldm_211120,$(KIT_LIB_DIR)/asap7sc7p5t_$(group).lib.gz) \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib
+SLOW_LIBS = $(call vt_libs,L) $(call vt_libs,R) $(call vt_libs,SL) \
+  $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+CELL_LEFS = $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT_LEF_DIR)/$(macro).lef)
+
+# synthesis
+RTL_SOURCES ?= rtl/sftd_pkg.sv $(filter-out rtl/sftd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_SDC = constraints/func.sdc
+SYNTH_SDC_DIR = /opt/signoff
+# DFFHQx4 has no scan twin, and scan flops come only from the scan swap. The fractional-drive
+# cells stay out to ease routing congestion, as in the kit's own flow.
+SYNTH_DONT_USE = DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+SYNTH_TIE_HIGH = TIEHIx1_ASAP7_75t_L H
+SYNTH_TIE_LOW = TIELOx1_ASAP7_75t_L L
+SYNTH_BLACKBOXES ?=
+SYNTH_NETLIST = $(BUILD_DIR)/synth/$(DESIGN).v
+
+# floorplan
+FLOW_SDC = constraints/func.sdc
+FLOOR_UTILIZATION = 0.63
+# what taps, port buffers and repair may add by the end of placement
+FLOOR_UTILIZATION_GROWTH = 0.07
+FLOOR_ASPECT = 1.5
+FLOOR_CORE_MARGIN = 2.16
+FLOOR_HALO = 2.5
+FLOOR_PIN_CHANNEL = 10
+FLOOR_WEST_STRIP = 14
+FLOOR_EAST_STRIP = 15
+FLOOR_VOTE_CHANNEL = 25
+FLOOR_CELL_TABLE = u_tracker.u_cell_table.*
+FLOOR_HISTORY = u_tracker.g_history*
+FLOOR_TAP_DISTANCE = 25
+FLOOR_BUMP_PITCH = 50
+FLOOR_SIGNAL_LAYERS = M2-M7
+TAP_CELL = TAPCELL_ASAP7_75t_L
+
+# scan swap: the TAP and the first stage of every synchronizer stay plain flops
+SCAN_KEEP_PLAIN = u_tap.* *stage1_q*
+
+# placement
+PLACE_DENSITY = 0.65
+PLACE_DONT_USE = $(SYNTH_DONT_USE)
+PLACE_SEED = 1
+
+export DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS SYNTH_NETLIST FLOW_SDC TAP_CELL \
+  FLOOR_UTILIZATION FLOOR_UTILIZATION_GROWTH FLOOR_ASPECT FLOOR_CORE_MARGIN FLOOR_HALO \
+  FLOOR_PIN_CHANNEL FLOOR_WEST_STRIP FLOOR_EAST_STRIP FLOOR_VOTE_CHANNEL FLOOR_CELL_TABLE \
+  FLOOR_HISTORY FLOOR_TAP_DISTANCE FLOOR_BUMP_PITCH FLOOR_SIGNAL_LAYERS \
+  SCAN_KEEP_PLAIN PLACE_DENSITY PLACE_DONT_USE PLACE_SEED

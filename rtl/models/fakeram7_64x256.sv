@@ -1,0 +1,44 @@
+// Behavioural model of the 64x256 SRAM macro, simulation only
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] mem [64];
+  bit fault;
+
+  // fault hook for the BIST test
+  // With +sram_fault=<text> every instance whose path contains the text reads bit 0 of word 5 as 1.
+  initial begin : fault_hook
+    string pattern;
+    string path;
+    fault = 1'b0;
+    path = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", pattern) && pattern.len() > 0) begin
+      for (int i = 0; i + pattern.len() <= path.len(); i++) begin
+        if (path.substr(i, i + pattern.len() - 1) == pattern) begin
+          fault = 1'b1;
+        end
+      end
+    end
+    if (fault) begin
+      $display("%m: bit 0 of word 5 stuck at 1");
+    end
+  end
+
+  // read before write, output held between reads
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in] | {{255{1'b0}}, fault && addr_in == 6'd5};
+      end
+    end
+  end
+
+endmodule

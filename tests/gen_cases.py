@@ -279,8 +279,6 @@ def expected_occurrences(case, refs):
 
 
 def build(case, out_dir, verbose=True):
-    if any(cell.kind == "nr" and cell.pci >= 512 for cell in case.cells):
-        raise SystemExit(f"{case.name}: NR PCIs from 512 up do not fit the 9-bit report field")
     rng = np.random.default_rng(case.seed)
     samples = synthesize(case, rng)
     gaps = make_gaps(case, rng)
@@ -364,7 +362,7 @@ def plans():
         "nr_ssb", seed=13, instants=2320, frame_len=frame, first_ref=300, ref_phase=0,
         cells=[nr_cell(frame, 0, 3 * 45 + 0, 330.0, 0, 0, 50, 0.4),
                nr_cell(frame, 1, 3 * 111 + 1, 630.3125, 2, 1, 45, -1.9),
-               nr_cell(frame, 2, 3 * 150 + 2, 930.6875, 3, 0, 55, 2.6),
+               nr_cell(frame, 2, 3 * 301 + 2, 930.6875, 3, 0, 55, 2.6),
                nr_cell(frame, 3, 3 * 7 + 1, 1230.5, 1, 1, 48, -0.3)]))
 
     cases.append(Case(
@@ -393,9 +391,9 @@ def plans():
         "workload", seed=17, instants=1450, frame_len=frame, first_ref=280, ref_phase=176,
         gaps="workload", phase_scale=2983, shift=(4, 4, 3, 4),
         cells=[lte_cell(frame, 0, "fdd", 3 * 5 + 2, 300.5, 0, 70, 0.2),
-               nr_cell(frame, 1, 3 * 99 + 0, 330.1875, 0, 1, 50, -1.4),
+               nr_cell(frame, 1, 3 * 299 + 0, 330.1875, 0, 1, 50, -1.4),
                lte_cell(frame, 2, "tdd", 3 * 140 + 1, 420.8125, 1, 36, 2.4),
-               lte_cell(frame, 3, "fdd", 3 * 60 + 1, 520.25, 0, 65, -2.8),
+               lte_cell(frame, 3, "fdd", 3 * 60 + 1, 310.25, 0, 65, -2.8),
                lte_cell(frame, 3, "fdd", 3 * 41 + 2, 700.5625, 1, 60, 0.6)]))
 
     cases.append(Case(
@@ -414,7 +412,7 @@ def history_word(offset, quality):
 
 def cell_word(key):
     stream, rat, pci, ssb = key
-    return (1 << 63) | (stream << 61) | (rat << 60) | (pci << 51) | (ssb << 48)
+    return (1 << 63) | (stream << 61) | (rat << 60) | (pci << 50) | (ssb << 47)
 
 
 def history_writes(row, slots):

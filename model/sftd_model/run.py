@@ -22,8 +22,8 @@ MAX_COMBINATIONS = 4096
 PEAK_FIFO_DEPTH = 8
 MIN_GAP = 200
 
-# the result, measurement and report carry 9 bits of PCI, so NR PCIs from 512 up alias
-PCI_MASK = 0x1FF
+# the result, measurement and report carry 10 bits of PCI (NR PCIs reach 1007)
+PCI_MASK = 0x3FF
 
 ALWAYS_CHECKED = ("stream", "rat", "pci", "ssb", "offset", "zero")
 

@@ -35,9 +35,9 @@ class Report:
     quality: int
 
     def word(self):
-        return ((self.row << 56) | (self.stream << 54) | (self.rat << 53) | (self.pci << 44)
-                | (self.ssb << 41) | (self.offset << 21) | (self.votes << 16)
-                | (self.period << 12) | self.quality)
+        return ((self.row << 56) | (self.stream << 54) | (self.rat << 53) | (self.pci << 43)
+                | (self.ssb << 40) | (self.offset << 20) | (self.votes << 15)
+                | (self.period << 11) | self.quality)
 
 
 # report word fields: name -> (low bit, width)
@@ -45,12 +45,12 @@ REPORT_FIELDS = {
     "row": (56, 8),
     "stream": (54, 2),
     "rat": (53, 1),
-    "pci": (44, 9),
-    "ssb": (41, 3),
-    "offset": (21, 20),
-    "votes": (16, 5),
-    "period": (12, 4),
-    "zero": (9, 3),
+    "pci": (43, 10),
+    "ssb": (40, 3),
+    "offset": (20, 20),
+    "votes": (15, 5),
+    "period": (11, 4),
+    "zero": (9, 2),
     "quality": (0, 9),
 }
 
@@ -91,8 +91,8 @@ class Tracker:
     def write_table(self, macro, row, data):
         if macro == CELL_TABLE:
             if data >> 63 & 1:
-                self.cells[row] = ((data >> 61) & 3, (data >> 60) & 1, (data >> 51) & 0x1FF,
-                                   (data >> 48) & 7)
+                self.cells[row] = ((data >> 61) & 3, (data >> 60) & 1, (data >> 50) & 0x3FF,
+                                   (data >> 47) & 7)
             else:
                 self.cells[row] = None
         elif macro < HISTORY_BANKS:

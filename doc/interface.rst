@@ -444,8 +444,9 @@ What each reset does alone
        pipeline, so samples and reports in flight are lost. The macros keep their contents. After the reset
        the tracker clears the valid bits of its nine macros in 256 cycles, with ``STATUS.ready`` at 0, and
        search restarts once a ``frame_ref`` has been latched and 258 instants written. On the APB side, an
-       access to a ``clk``-domain register ends at once with ``apb_slverr`` while the core is in reset, an
-       access in flight when it starts also ends with ``apb_slverr``, and ``ID`` and ``COEF_DATA`` answer
+       access to a ``clk``-domain register ends at once with ``apb_slverr`` while the core is in reset. An
+       access in flight when it starts ends with ``apb_slverr``, unless the core had already answered it, in
+       which case it completes with that answer. ``ID`` and ``COEF_DATA`` answer
        normally, with the staged word kept. A BIST run in progress is abandoned. A core reset does not start a
        BIST run, and it leaves the TAP as it is
    * - ``presetn``

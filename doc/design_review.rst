@@ -140,7 +140,8 @@ specification.
      - At each period start the tracker invalidates the new period's slot in all 256 rows before any new
        measurement is written, and frees a cell once none of its 16 slots is valid. A measurement of a new cell
        with the table full is dropped and counted.
-     - bench run alias_vote, with a cell that moves from even to odd periods
+     - bench run alias_vote: a preloaded cell loses the new period's slot at the period start and reports 15
+       votes, and a cell whose only valid slot is invalidated is freed and its row taken by a new cell
    * - R2-2
      - Candidates carried the frame offset, which does not locate their samples. An LTE FDD PSS at ``R - 100``
        (``R`` a reference) gets offset 38,300. The fetch then addresses ``R + 38,300 - 274``, which lies 38,400
@@ -148,10 +149,12 @@ specification.
      - high
      - A candidate carries its absolute time, a 16-bit instant and 4 fraction bits, and window addresses come
        from it. The frame reference is subtracted only after identification.
-     - bench runs lte_fdd and lte_tdd, with ``frame_ref`` phases and PSS positions on both sides of a pulse
+     - bench run lte_fdd, with an FDD cell whose PSS comes 100 instants before the first ``frame_ref``, and
+       bench runs lte_tdd and reset_core (an NR PSS 140 instants before the first pulse)
    * - R2-3
      - After a core reset, cells were measured against a frame reference that had not come yet.
      - medium
      - After ``rst_n`` no peak is issued until the first ``frame_ref`` has been latched and 258 instants have
        been written.
-     - bench run reset_core, with a ``frame_ref`` that comes long after the reset
+     - bench run lte_fdd: the first ``frame_ref`` comes at instant 900, so the first PSS of three cells gives no
+       peak and no report, and only their second PSS is reported

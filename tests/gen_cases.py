@@ -344,10 +344,11 @@ def plans():
 
     frame = 2400
     cases.append(Case(
-        "lte_fdd", seed=11, instants=2200, frame_len=frame, first_ref=300, ref_phase=57,
+        "lte_fdd", seed=11, instants=2200, frame_len=frame, first_ref=900, ref_phase=57,
         cells=[lte_cell(frame, 0, "fdd", 3 * 17 + 0, 320.0, 0, 70, 0.3),
                lte_cell(frame, 1, "fdd", 3 * 101 + 1, 470.25, 1, 62, 2.1),
-               lte_cell(frame, 2, "fdd", 3 * 150 + 2, 640.5625, 0, 36, -1.2)],
+               lte_cell(frame, 2, "fdd", 3 * 150 + 2, 640.5625, 0, 36, -1.2),
+               lte_cell(frame, 3, "fdd", 3 * 57 + 1, 800.4375, 1, 66, 1.9)],
         shift=(4, 4, 3, 4), noise=(5.0, 5.0, 5.0, 6.0)))
 
     cases.append(Case(

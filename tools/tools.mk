@@ -7,10 +7,15 @@ EQUIV_TOOL ?= eqcheck
 
 TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
+# Thread counts are pinned: the placer's results depend on them, and the flow is sized for eight.
 # synthesis: one Tcl script, settings passed in the environment
-SYNTH_THREADS ?= 4
+SYNTH_THREADS = 4
 SYNTH_RUN = $(SYNTH_TOOL) $(TOOLS_DIR)synth.tcl
 
 # place and route: each stage is an OpenROAD Tcl script
-PNR_THREADS ?= 8
+PNR_THREADS = 8
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# placed timing: four modes side by side at two threads each
+TIMING_THREADS = 2
+PNR_TIMING_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(TIMING_THREADS) -exit

@@ -1,16 +1,32 @@
-# Kazanlak-SFTD implementation flow: synthesis, floorplan, scan swap and placement
+# Kazanlak-SFTD implementation flow: synthesis, floorplan, scan, placement and placed timing
 
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: flow synth floorplan scan place check-floorplan pictures clean-flow
+.PHONY: flow synth floorplan scan place scan-chains place-timing check-floorplan pictures clean-flow FORCE
 .DELETE_ON_ERROR:
+FORCE:
 
-flow: place check-floorplan pictures
+flow: place check-floorplan scan-chains place-timing pictures
+
+# Each stage depends on its stamp alone. The stamp is rewritten when the content of the stage's
+# inputs or settings changes, so that new file dates after a checkout redo nothing.
+STAMP_DIR = $(BUILD_DIR)/stamps
+stamp = python3 flow/stamp.py $@ $(foreach name,$(2),--setting '$(name)=$($(name))') $(1)
+# stamps made by pattern rules stay between runs
+.PRECIOUS: $(STAMP_DIR)/place_timing_%.sum $(STAMP_DIR)/picture_%.sum
+KIT_SETTINGS = PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS
+FLOW_SDC_FILES = $(FLOW_SDC) $(SDC_INCLUDES)
 
 # synthesis at the slow corner against the functional constraints
+SYNTH_INPUTS = $(RTL_SOURCES) $(SYNTH_SDC) $(SDC_INCLUDES) tools/synth.tcl
+SYNTH_SETTINGS = DESIGN SYNTH_TOOL $(KIT_SETTINGS) SYNTH_DONT_USE SYNTH_TIE_HIGH SYNTH_TIE_LOW SYNTH_BLACKBOXES \
+  SYNTH_SDC_DIR
+$(STAMP_DIR)/synth.sum: $(SYNTH_INPUTS) FORCE
+	@$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(RTL_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl flow/flow.mk
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
 	@mkdir -p $(dir $@)
 	@echo "synthesis: $(SYNTH_TOOL) tools/synth.tcl, log in $(BUILD_DIR)/synth.log"
 	@SYNTH_TOP=$(DESIGN) SYNTH_OUT_DIR=$(dir $@) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
@@ -25,20 +41,68 @@ FLOORPLAN_DB = $(LAYOUT_DIR)/floorplan.odb
 SCAN_DB = $(LAYOUT_DIR)/scan.odb
 PLACE_DB = $(LAYOUT_DIR)/place.odb
 export FLOW_OUT_DIR = $(LAYOUT_DIR)
+LAYOUT_SETTINGS = DESIGN PNR_TOOL PNR_THREADS $(KIT_SETTINGS) FLOW_SDC
+
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl $(FLOW_SDC_FILES)
+FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) TAP_CELL $(sort $(filter FLOOR_%,$(.VARIABLES)))
+$(STAMP_DIR)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
+	@$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
 
 floorplan: $(FLOORPLAN_DB)
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl flow/flow.mk
+$(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.sum
 	@mkdir -p $(LAYOUT_DIR)
 	$(PNR_RUN) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || (tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1)
 
+SCAN_INPUTS = $(FLOORPLAN_DB) flow/scan_swap.tcl flow/common.tcl $(FLOW_SDC_FILES)
+SCAN_SETTINGS = $(LAYOUT_SETTINGS) SCAN_KEEP_PLAIN
+$(STAMP_DIR)/scan.sum: $(SCAN_INPUTS) FORCE
+	@$(call stamp,$(SCAN_INPUTS),$(SCAN_SETTINGS))
+
 scan: $(SCAN_DB)
-$(SCAN_DB): $(FLOORPLAN_DB) flow/scan_swap.tcl flow/common.tcl
+$(SCAN_DB): $(STAMP_DIR)/scan.sum
 	$(PNR_RUN) flow/scan_swap.tcl > $(LAYOUT_DIR)/scan.log 2>&1 || (tail -20 $(LAYOUT_DIR)/scan.log; exit 1)
 
+PLACE_INPUTS = $(SCAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(FLOW_SDC_FILES)
+PLACE_SETTINGS = $(LAYOUT_SETTINGS) SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_BAND PLACE_DENSITY PLACE_DONT_USE PLACE_SEED
+$(STAMP_DIR)/place.sum: $(PLACE_INPUTS) FORCE
+	@$(call stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
 place: $(PLACE_DB)
-$(PLACE_DB): $(SCAN_DB) flow/place.tcl flow/common.tcl
+$(PLACE_DB): $(STAMP_DIR)/place.sum
 	$(PNR_RUN) flow/place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || (tail -20 $(LAYOUT_DIR)/place.log; exit 1)
-	@grep -A3 "^placed timing" $(LAYOUT_DIR)/place.log
+	@grep "^scan stitch" $(LAYOUT_DIR)/place.log
+	@grep -A2 "^placed timing" $(LAYOUT_DIR)/place.log
+
+# scan chains traced from the placed layout, held to the scan rules and written as a hand-off view
+SCAN_CHAINS_FILE = $(BUILD_DIR)/scan/chains.txt
+SCAN_CHAINS_INPUTS = $(LAYOUT_DIR)/place.def flow/write_scan_def.py
+$(STAMP_DIR)/scan_chains.sum: $(PLACE_DB) FORCE
+	@$(call stamp,$(SCAN_CHAINS_INPUTS),CELL_LEFS MACRO_LEFS SCAN_CHAINS SCAN_KEEP_PLAIN)
+
+scan-chains: $(SCAN_CHAINS_FILE)
+$(SCAN_CHAINS_FILE): $(STAMP_DIR)/scan_chains.sum
+	python3 flow/write_scan_def.py --self-test $(BUILD_DIR)/scan/bad
+	python3 flow/write_scan_def.py $(LAYOUT_DIR)/place.def $@.new
+	@mv $@.new $@
+
+# Placed timing in every mode, one session each, read by the layout tool and by the sign-off timer.
+# The layout tool reads the BIST mode over 100 ps worse than the sign-off timer on paths that its
+# case analysis does not reach, so both readings are kept and the target is judged by sign-off's.
+PLACE_TIMING = $(LAYOUT_DIR)/place_timing.txt
+TIMING_READERS = layout signoff
+TIMING_RUNS = $(foreach mode,$(PLACE_TIMING_MODES),$(foreach reader,$(TIMING_READERS),$(mode)-$(reader)))
+TIMING_INPUTS = $(PLACE_DB) flow/place_timing.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+timing_runner = $(if $(filter %-signoff,$(1)),$(SIGNOFF_TIMER),$(PNR_TIMING_RUN))
+$(STAMP_DIR)/place_timing_%.sum: $(TIMING_INPUTS) FORCE
+	@$(call stamp,$(LAYOUT_DIR)/place.def $(filter-out $(PLACE_DB),$(TIMING_INPUTS)),PNR_TOOL SIGNOFF_TIMER TIMING_THREADS $(KIT_SETTINGS))
+
+$(LAYOUT_DIR)/place_timing_%.tsv: $(STAMP_DIR)/place_timing_%.sum
+	TIMING_MODE=$(firstword $(subst -, ,$*)) TIMING_NAME=$* $(call timing_runner,$*) flow/place_timing.tcl \
+	  > $(LAYOUT_DIR)/place_timing_$*.log 2>&1 || (tail -20 $(LAYOUT_DIR)/place_timing_$*.log; exit 1)
+
+place-timing: $(PLACE_TIMING)
+$(PLACE_TIMING): $(foreach run,$(TIMING_RUNS),$(LAYOUT_DIR)/place_timing_$(run).tsv) flow/place_timing.py
+	python3 flow/place_timing.py $(LAYOUT_DIR) $@
 
 # floorplan targets on the placed layout
 check-floorplan: $(PLACE_DB)
@@ -48,10 +112,14 @@ check-floorplan: $(PLACE_DB)
 # small pictures of each stage
 STAGES = floorplan scan place
 pictures: $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).png)
-$(BUILD_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
+$(STAMP_DIR)/picture_%.sum: $(LAYOUT_DIR)/%.odb flow/picture.tcl FORCE
+	@$(call stamp,$(LAYOUT_DIR)/$*.def flow/picture.tcl,CELL_LEFS MACRO_LEFS TECH_LEF)
+
+$(BUILD_DIR)/%.png: $(STAMP_DIR)/picture_%.sum
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/$*.def PICTURE_FILE=$@ \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$*_picture.log 2>&1 \
 	  || (tail -20 $(LAYOUT_DIR)/$*_picture.log; exit 1)
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/synth.log $(LAYOUT_DIR) $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).png)
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/synth.log $(LAYOUT_DIR) $(BUILD_DIR)/scan $(STAMP_DIR) \
+	  $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).png)

@@ -42,14 +42,13 @@ set_input_delay {*}$tap_edge -min 0 [get_ports {jtag_tms jtag_tdi}]
 set_output_delay {*}$tap_edge -max 20000 [get_ports {jtag_tdo jtag_tdo_en}]
 set_output_delay {*}$tap_edge -min 0 [get_ports {jtag_tdo jtag_tdo_en}]
 
-# south: scan_in reaches only the deselected scan inputs; it gets the west budget so that the
-# first flop of each chain keeps a checked path
-set_input_delay {*}$core_edge -max 300 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-
-# scan_out only shows the last flop of each chain, which carries no data while scan_en is low,
-# so nothing downstream samples it in this mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# south: the scan ports have no functional budget. While scan_en is low, scan_in reaches only the
+# deselected scan inputs of the first flop of each chain, and scan_out shows the last flop, which
+# nothing outside samples in this mode. One core period bounds both.
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}] ;# the tester holds scan_in steady outside shift
+set_max_delay 740.7 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}] ;# nothing samples scan_out outside shift
 
 # Resets are asynchronous at the pins and enter through two-flop synchronizers. Their paths,
 # the scan-mode bypass of the synchronizers included, are bounded by one core period.

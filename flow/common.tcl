@@ -7,9 +7,12 @@ foreach lib $env(SLOW_LIBS) {
   read_liberty $lib
 }
 
+# The layout leaves scan_en free, which the functional constraints hold low, so that its tree is
+# built and the shift paths are timed and repaired along with the functional ones.
 proc load_checkpoint {path} {
   read_db $path
   read_sdc $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
   set_wire_values
 }
 

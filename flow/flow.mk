@@ -32,6 +32,9 @@ SYNTH_TIE_LOW = TIELOx1_ASAP7_75t_L L
 SYNTH_BLACKBOXES ?=
 SYNTH_NETLIST = $(BUILD_DIR)/synth/$(DESIGN).v
 
+# files that every mode's constraints source
+SDC_INCLUDES = constraints/derate.sdc constraints/boundary.sdc
+
 # floorplan
 FLOW_SDC = constraints/func.sdc
 FLOOR_UTILIZATION = 0.63
@@ -54,13 +57,26 @@ TAP_CELL = TAPCELL_ASAP7_75t_L
 # scan swap: the TAP and the first stage of every synchronizer stay plain flops
 SCAN_KEEP_PLAIN = u_tap.* *stage1_q*
 
+# scan chains, stitched after the first global placement; the band is the height of the rows that
+# each chain walks through its strip
+SCAN_CHAINS = 16
+SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_L
+SCAN_BAND = 2.16
+
 # placement
 PLACE_DENSITY = 0.65
 PLACE_DONT_USE = $(SYNTH_DONT_USE)
 PLACE_SEED = 1
 
+# placed timing in every mode; the functional and BIST modes are held to the setup target (ps)
+PLACE_TIMING_MODES = func mbist shift capture
+PLACE_TIMING_GATED = func mbist
+PLACE_WNS_TARGET = -37
+SIGNOFF_TIMER = openroad -no_init -no_splash -threads $(TIMING_THREADS) -exit
+
 export DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS SYNTH_NETLIST FLOW_SDC TAP_CELL \
   FLOOR_UTILIZATION FLOOR_UTILIZATION_GROWTH FLOOR_ASPECT FLOOR_CORE_MARGIN FLOOR_HALO \
   FLOOR_PIN_CHANNEL FLOOR_WEST_STRIP FLOOR_EAST_STRIP FLOOR_VOTE_CHANNEL FLOOR_CELL_TABLE \
   FLOOR_HISTORY FLOOR_TAP_DISTANCE FLOOR_BUMP_PITCH FLOOR_SIGNAL_LAYERS \
-  SCAN_KEEP_PLAIN PLACE_DENSITY PLACE_DONT_USE PLACE_SEED
+  SCAN_KEEP_PLAIN SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_BAND PLACE_DENSITY PLACE_DONT_USE PLACE_SEED \
+  PLACE_TIMING_MODES PLACE_TIMING_GATED PLACE_WNS_TARGET

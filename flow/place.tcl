@@ -1,16 +1,20 @@
-# Placement: global placement, repair and legalization at the slow corner
+# Placement: a first global placement for the scan order, then timing-driven placement, repair and
+# legalization at the slow corner
 source flow/common.tcl
 load_checkpoint $env(FLOW_OUT_DIR)/scan.odb
 set_dont_use $env(PLACE_DONT_USE)
 
-# a buffer at every port that switches; scan_en gets its tree in repair
+# a first placement without timing, which the chains follow
+global_placement -skip_io -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
+source flow/scan_stitch.tcl
+
+# the ports again beside the logic they serve, the chain ends included, then a buffer at every port
+# that switches; scan_en gets its tree in repair
+place_ports_on_edges
 buffer_ports
 
-# a first placement without timing, then the ports again beside the logic they serve
-global_placement -skip_io -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
-place_ports_on_edges
-
-global_placement -timing_driven -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
+# timing-driven placement goes on from the first one, so that the chain order stays short
+global_placement -timing_driven -skip_initial_place -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup

@@ -123,3 +123,25 @@ $(BUILD_DIR)/%.png: $(STAMP_DIR)/picture_%.sum
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/synth.log $(LAYOUT_DIR) $(BUILD_DIR)/scan $(STAMP_DIR) \
 	  $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).png)
+
+# The test command of every landing: the model's self-test, the RTL checks of the sign-off command
+# (bench and mutants), the flow at full size through placement, the early sign-off run on the placed
+# DEF, and the floorplan and scan checks that the flow target runs.
+SIGNOFF_CONFIG = signoff/sftd.toml
+SIGNOFF_CORES = 8
+.PHONY: test test-model test-function test-early signoff
+
+test: test-model test-function flow test-early
+
+test-model:
+	python3 -m pytest -q tests
+
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+test-early: $(PLACE_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# Every stage that exists, then the whole sign-off run.
+signoff: flow
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

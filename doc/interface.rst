@@ -170,22 +170,22 @@ These words are reported on ``rpt_data`` and are read and written through ``TABL
    * - ``[53]``
      - rat
      - 0 LTE, 1 NR
-   * - ``[52:44]``
+   * - ``[52:43]``
      - pci
-     - physical cell identity
-   * - ``[43:41]``
+     - physical cell identity (10 bits, since NR PCIs reach 1007)
+   * - ``[42:40]``
      - ssb
      - SSB index, 0 for LTE
-   * - ``[40:21]``
+   * - ``[39:20]``
      - offset
      - frame start of the winning slot after the latest ``frame_ref``, in 1/16 sample
-   * - ``[20:16]``
+   * - ``[19:15]``
      - votes
      - votes of the winner, 1 to 16
-   * - ``[15:12]``
+   * - ``[14:11]``
      - period
      - period counter at the vote
-   * - ``[11:9]``
+   * - ``[10:9]``
      - 0
      -
    * - ``[8:0]``
@@ -221,13 +221,13 @@ These words are reported on ``rpt_data`` and are read and written through ``TABL
      - ``[60]``
      - rat
    * -
-     - ``[59:51]``
+     - ``[59:50]``
      - pci
    * -
-     - ``[50:48]``
+     - ``[49:47]``
      - ssb
    * -
-     - ``[47:0]``
+     - ``[46:0]``
      - 0
 
 Row ``r`` of history bank ``b`` holds slot ``2b`` in bits ``[31:0]`` and slot ``2b + 1`` in bits ``[63:32]``.

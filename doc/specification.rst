@@ -368,6 +368,9 @@ Field widths
    * - Candidate
      - 34
      - stream 2, PSS 3, ``P16`` 20, ``mag9`` 9
+   * - PCI
+     - 10
+     - NR PCIs reach 3 x 335 + 2 = 1007
    * - Frame offset
      - 20
      - below ``16F`` = 640,000

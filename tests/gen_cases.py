@@ -34,6 +34,8 @@ class Cell:
     ssbs: tuple = ((0, 0),)
     every_other_frame: bool = False
     swap_sss: bool = False
+    sss: str = "planted"
+    pbch: str = "planted"
 
 
 @dataclass
@@ -53,6 +55,7 @@ class Case:
     phase_scale: int = 5243
     preload: list = field(default_factory=list)
     preload_from: object = None
+    threshold_at_weakest: bool = False
 
 
 # OFDM synthesis
@@ -83,8 +86,28 @@ def frame_starts(cell, frame_len, instants):
             yield cell.start + frame * frame_len
 
 
+def replace_content(values, mode, rng):
+    """A symbol's values as planted, with the second half negated, as random signs of the same power, or
+    left out (None)."""
+    if mode == "planted":
+        return values
+    if mode == "split":
+        half = len(values) // 2
+        return np.concatenate([values[:half], -values[half:]])
+    if mode == "random":
+        signs = 1 - 2 * rng.integers(0, 2, (2, len(values)))
+        return (signs[0] + 1j * signs[1]) * np.abs(values) / np.sqrt(2)
+    return None
+
+
 def cell_symbols(cell, frame_len, instants, rng):
-    """(useful start, subcarriers, values) of every symbol that the cell sends inside the run."""
+    """(useful start, subcarriers, values) of every symbol that the cell sends inside the run.
+
+    A cell whose SSS or PBCH is 'random' or 'none' sends random signs there, or nothing, so that the
+    identification rests on noise and depends on every bit of the spectrum and of the search. A 'split' SSS
+    matches its own identity in the first half of the terms and cancels it in the second, so only a search
+    that compares the whole sums misses that identity.
+    """
     half = frame_len // 2
     nid1, nid2 = divmod(cell.pci, 3)
     symbols = []
@@ -95,8 +118,9 @@ def cell_symbols(cell, frame_len, instants, rng):
                 pss_at = frame_start + pss_d0 + hf * half
                 subframe = 5 if hf ^ cell.swap_sss else 0
                 symbols.append((pss_at, sequences.LTE_SUBCARRIERS, sequences.lte_pss(nid2)))
-                symbols.append((pss_at - sss_back, sequences.LTE_SUBCARRIERS,
-                                sequences.lte_sss(nid1, nid2, subframe)))
+                sss = replace_content(sequences.lte_sss(nid1, nid2, subframe), cell.sss, rng)
+                if sss is not None:
+                    symbols.append((pss_at - sss_back, sequences.LTE_SUBCARRIERS, sss))
         else:
             dmrs_k = sequences.pbch_dmrs_subcarriers(cell.pci)
             data_k = sequences.pbch_data_subcarriers(cell.pci)
@@ -105,12 +129,16 @@ def cell_symbols(cell, frame_len, instants, rng):
                 dmrs = sequences.pbch_dmrs(cell.pci, ssb + 4 * hf) / np.sqrt(2)
                 parts = (dmrs[:60], dmrs[60:84], dmrs[84:])
                 symbols.append((pss_at, sequences.NR_SUBCARRIERS, sequences.nr_pss(nid2)))
-                symbols.append((pss_at + 548, sequences.NR_SUBCARRIERS, sequences.nr_sss(nid1, nid2)))
+                sss = replace_content(sequences.nr_sss(nid1, nid2), cell.sss, rng)
+                if sss is not None:
+                    symbols.append((pss_at + 548, sequences.NR_SUBCARRIERS, sss))
                 for number, symbol_at in ((0, pss_at + 274), (1, pss_at + 548), (2, pss_at + 822)):
                     data = ((1 - 2 * rng.integers(0, 2, len(data_k[number])))
                             + 1j * (1 - 2 * rng.integers(0, 2, len(data_k[number])))) / np.sqrt(2)
-                    symbols.append((symbol_at, np.concatenate([dmrs_k[number], data_k[number]]),
-                                    np.concatenate([parts[number], data])))
+                    dmrs = replace_content(parts[number], cell.pbch, rng)
+                    if dmrs is not None:
+                        symbols.append((symbol_at, np.concatenate([dmrs_k[number], data_k[number]]),
+                                        np.concatenate([dmrs, data])))
     return [s for s in symbols if -SYMBOL <= s[0] < instants + CP]
 
 
@@ -188,17 +216,27 @@ def setup_writes(case, threshold):
         tdd = int(any(c.stream == stream and c.kind == "tdd" for c in case.cells))
         writes.append((reg.STREAM_CFG + 4 * stream, case.shift[stream] | (tdd << 4)))
     writes += coefficient_writes()
+    # TABLE_DATA keeps its value, so it is written only where it changes
+    data_lo = data_hi = None
     for macro, row, data in case.preload:
-        writes += [(reg.TABLE_SEL, (macro << 8) | row), (reg.TABLE_DATA_LO, data & 0xFFFFFFFF),
-                   (reg.TABLE_DATA_HI, data >> 32), (reg.TABLE_CMD, 1)]
+        writes.append((reg.TABLE_SEL, (macro << 8) | row))
+        if data & 0xFFFFFFFF != data_lo:
+            data_lo = data & 0xFFFFFFFF
+            writes.append((reg.TABLE_DATA_LO, data_lo))
+        if data >> 32 != data_hi:
+            data_hi = data >> 32
+            writes.append((reg.TABLE_DATA_HI, data_hi))
+        writes.append((reg.TABLE_CMD, 1))
     writes.append((reg.CTRL, 3))
     return writes
 
 
 def pick_threshold(case, samples):
-    """Midway (geometric) between the weakest planted PSS peak and the strongest other local maximum."""
+    """Midway (geometric) between the weakest planted PSS peak and the strongest other local maximum, or
+    exactly at the weakest planted peak that comes after the first frame reference."""
     coef = [dp.quantize_coefficients(p) for p in range(dp.NUM_PSS)]
     weakest = None
+    weakest_counted = None
     strongest_other = 0
     for stream in range(4):
         x_i = dp.scale(samples[:, stream, 0], case.shift[stream])
@@ -213,11 +251,15 @@ def pick_threshold(case, samples):
                     position = int(round(start))
                     if position + 257 >= case.instants or position < 2:
                         continue
-                    peak = mag[position - 2:position + 3].max()
+                    peak = int(mag[position - 2:position + 3].max())
                     weakest = peak if weakest is None else min(weakest, peak)
+                    if position + 256 > case.first_ref:
+                        weakest_counted = peak if weakest_counted is None else min(weakest_counted, peak)
                     planted[position - 2:position + 3] = True
             other = np.where(planted, 0, mag)
             strongest_other = max(strongest_other, int(other.max()))
+    if case.threshold_at_weakest:
+        return weakest_counted, weakest_counted, strongest_other, weakest_counted / strongest_other
     threshold = int(np.sqrt(weakest * strongest_other))
     margin = weakest / strongest_other
     return threshold, weakest, strongest_other, margin
@@ -245,6 +287,13 @@ def check_against_plan(case, result, refs, gaps):
             raise SystemExit(f"{case.name}: the PSS of cell {cell.pci} at {peak.n} gives no measurement")
         identified = candidate.result
         expected_rat = 0 if cell.kind in ("fdd", "tdd") else 1
+        if cell.sss != "planted" or cell.pbch != "planted":
+            if identified["rat"] != expected_rat or (cell.sss == "planted" and identified["pci"] != cell.pci):
+                raise SystemExit(f"{case.name}: cell {cell.pci} on stream {cell.stream} identified as "
+                                 f"{identified}")
+            found.setdefault((cell.stream, cell.pci), []).append(
+                f"identified as pci {identified['pci']} ssb {identified['ssb']} hf {identified['hf']}")
+            continue
         if (identified["rat"], identified["pci"]) != (expected_rat, cell.pci):
             raise SystemExit(f"{case.name}: cell {cell.pci} on stream {cell.stream} identified as "
                              f"{identified}")
@@ -313,7 +362,12 @@ def build(case, out_dir, verbose=True):
               f"(peak {weakest}, other {other}), {len(result.peaks)} peaks, {len(entries)} reports, "
               f"last report by cycle {result.last_activity}")
         for key, values in errors.items():
-            print(f"  stream {key[0]} pci {key[1]}: offset error in samples {values}")
+            errors_in_samples = [v for v in values if not isinstance(v, str)]
+            if errors_in_samples:
+                print(f"  stream {key[0]} pci {key[1]}: offset error in samples {errors_in_samples}")
+            for value in values:
+                if isinstance(value, str):
+                    print(f"  stream {key[0]} pci {key[1]}: {value}")
         for entry in result.reports:
             low, high = entry.candidate.window
             print(f"  {describe_report(entry.word, entry.mask)}  (cycles {low}..{high})")
@@ -328,15 +382,16 @@ def copy_case(source, target, out_dir):
 
 
 # case plans
-def lte_cell(frame_len, stream, kind, pci, pss_at, hf, amplitude, phase, swap_sss=False):
+def lte_cell(frame_len, stream, kind, pci, pss_at, hf, amplitude, phase, swap_sss=False, sss="planted"):
     d0 = dp.D0_LTE_FDD if kind == "fdd" else dp.D0_LTE_TDD
     return Cell(stream, kind, pci, pss_at - d0 - hf * frame_len // 2, amplitude, phase,
-                swap_sss=swap_sss)
+                swap_sss=swap_sss, sss=sss)
 
 
-def nr_cell(frame_len, stream, pci, pss_at, ssb, hf, amplitude, phase, every_other_frame=False):
+def nr_cell(frame_len, stream, pci, pss_at, ssb, hf, amplitude, phase, every_other_frame=False, sss="planted",
+            pbch="planted"):
     return Cell(stream, "nr", pci, pss_at - dp.D0_NR[ssb] - hf * frame_len // 2, amplitude, phase,
-                ssbs=((ssb, hf),), every_other_frame=every_other_frame)
+                ssbs=((ssb, hf),), every_other_frame=every_other_frame, sss=sss, pbch=pbch)
 
 
 def plans():
@@ -347,9 +402,10 @@ def plans():
         "lte_fdd", seed=11, instants=2200, frame_len=frame, first_ref=900, ref_phase=57,
         cells=[lte_cell(frame, 0, "fdd", 3 * 17 + 0, 320.0, 0, 70, 0.3),
                lte_cell(frame, 1, "fdd", 3 * 101 + 1, 470.25, 1, 62, 2.1),
-               lte_cell(frame, 2, "fdd", 3 * 150 + 2, 640.5625, 0, 36, -1.2),
-               lte_cell(frame, 3, "fdd", 3 * 57 + 1, 800.4375, 1, 66, 1.9)],
-        shift=(4, 4, 3, 4), noise=(5.0, 5.0, 5.0, 6.0)))
+               lte_cell(frame, 2, "fdd", 3 * 150 + 2, 640.5625, 0, 30, -1.0),
+               lte_cell(frame, 3, "fdd", 3 * 57 + 1, 800.4375, 1, 66, 1.9),
+               lte_cell(frame, 0, "fdd", 3 * 64 + 2, 1000.1875, 0, 70, -0.6, sss="split")],
+        shift=(4, 4, 3, 4), noise=(5.0, 5.0, 5.0, 6.0), threshold_at_weakest=True))
 
     cases.append(Case(
         "lte_tdd", seed=12, instants=1450, frame_len=frame, first_ref=300, ref_phase=143,
@@ -360,11 +416,13 @@ def plans():
                lte_cell(frame, 3, "tdd", 3 * 160 + 1, 700.9375, 0, 80, 2.9)]))
 
     cases.append(Case(
-        "nr_ssb", seed=13, instants=2320, frame_len=frame, first_ref=300, ref_phase=0,
+        "nr_ssb", seed=13, instants=2920, frame_len=frame, first_ref=300, ref_phase=0,
         cells=[nr_cell(frame, 0, 3 * 45 + 0, 330.0, 0, 0, 50, 0.4),
                nr_cell(frame, 1, 3 * 111 + 1, 630.3125, 2, 1, 45, -1.9),
-               nr_cell(frame, 2, 3 * 301 + 2, 930.6875, 3, 0, 55, 2.6),
-               nr_cell(frame, 3, 3 * 7 + 1, 1230.5, 1, 1, 48, -0.3)]))
+               nr_cell(frame, 2, 3 * 300 + 2, 930.6875, 3, 0, 55, 2.6),
+               nr_cell(frame, 3, 3 * 7 + 1, 1230.5, 1, 1, 48, -0.3),
+               nr_cell(frame, 0, 3 * 200 + 0, 1530.25, 2, 0, 50, 1.1, sss="random"),
+               nr_cell(frame, 2, 3 * 17 + 2, 1830.75, 1, 1, 50, -2.0, pbch="none")]))
 
     cases.append(Case(
         "two_streams", seed=14, instants=1500, frame_len=frame, first_ref=300, ref_phase=199,
@@ -430,20 +488,35 @@ def history_writes(row, slots):
 
 
 def alias_vote_preload(case, first_pass):
-    """History that the alias measurements of cell 0 must lose to, a cell to free, and a cell to age."""
+    """History that the alias measurements of cell 0 must lose to, a row for cell 2 whose vote turns on the
+    tolerance and the 16F wrap, and a full table whose only free row, the last, is freed for cell 1."""
     modulus = 16 * case.frame_len
+    tolerance = case.vote[0]
     measured = {c.peak.stream: c.measurement for c in first_pass.candidates if c.measurement}
     spread = [0, 1, -1, 2, 0, -2, 1, 0, 3, -1, 0, 2, -3, 1, 0, -1]
 
     alias = measured[0]
     true_offset = (alias.offset + 8 * case.frame_len) % modulus
-    aged = measured[2]
     writes = [(CELL_TABLE, 0, cell_word(alias.key))]
     writes += history_writes(0, [((true_offset + spread[s]) % modulus, 40 + s) for s in range(16)])
-    writes += [(CELL_TABLE, 1, cell_word((3, 1, 3 * 25 + 1, 2)))]
-    writes += history_writes(1, [(1234, 60) if s == 1 else None for s in range(16)])
-    writes += [(CELL_TABLE, 2, cell_word(aged.key))]
-    writes += history_writes(2, [((aged.offset + spread[15 - s]) % modulus, 80 + s) for s in range(16)])
+    writes += [(CELL_TABLE, 255, cell_word((3, 1, 3 * 25 + 1, 2)))]
+    writes += history_writes(255, [(1234, 60) if s == 1 else None for s in range(16)])
+
+    # all remaining rows hold a cell measured in period 15 only, which no sweep of this case frees
+    filled = [1] + list(range(3, 255))
+    writes += [(CELL_TABLE, row, cell_word((3, 1, 1000, 7))) for row in filled]
+    writes += [(7, row, history_word(5000, 1) << 32) for row in filled]
+
+    # Cell 2 measures in period 2, after the sweeps have cleared slots 1 and 2. A cluster around 'middle'
+    # has four votes at most, with slots exactly at and one beyond the tolerance, and two more slots 40
+    # below and above it. A cluster around zero has five votes for three slots, and the most recent of
+    # them, at 0, needs the slot at -16, whose plain difference is exactly 16F minus the tolerance.
+    middle = 19144
+    around = {0: middle, 15: middle - 40, 14: middle + 40, 13: middle - 5, 12: middle + tolerance,
+              11: middle - tolerance, 10: middle + tolerance + 1, 9: middle - tolerance - 1,
+              8: 0, 7: -8, 6: -4, 5: 8, 4: -tolerance}
+    writes += [(CELL_TABLE, 2, cell_word(measured[2].key))]
+    writes += history_writes(2, [(around[s] % modulus, 80 + s) if s in around else None for s in range(16)])
     return writes
 
 

@@ -97,7 +97,7 @@
    "+test=reset_apb",
    "+test=reset_all",
    "+test=mbist",
-   "+test=mbist_fault +sram_fault=u_coef"
+   "+test=mbist_fault +sram_fault=u_macro"
   ]
  },
  "spec": "doc/specification.rst",

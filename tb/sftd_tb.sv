@@ -31,7 +31,7 @@ module sftd_tb;
   // pins
   logic        rst_n = 1'b0;
   logic        presetn = 1'b0;
-  logic        trst_n = 1'b0;
+  logic        trst_n = 1'b1;
   logic        smp_in_valid = 1'b0;
   logic [95:0] smp_in_data = '0;
   logic        frame_ref = 1'b0;

@@ -3,12 +3,15 @@
   // ---------------------------------------------------------------------------------------------------------
   // Shared steps
 
-  // every run starts with all three resets from time zero for their minimum lengths only, tck stopped
+  // Every run starts with all three resets from time zero for their minimum lengths only, tck stopped.
+  // trst_n falls 1 ps in, because the TAP's asynchronous clear acts on an edge in simulation and a random
+  // start state would otherwise stay.
   task automatic start_up();
     rst_n = 1'b0;
     presetn = 1'b0;
-    trst_n = 1'b0;
     tck_run = 1'b0;
+    #1ps;
+    trst_n = 1'b0;
     #10ns;
     trst_n = 1'b1;
     tap_state = TAP_RESET;
@@ -825,10 +828,79 @@
   endtask
 
   // memory BIST through the TAP
+
+  // Instance path of every macro, in the order of the BIST status bits. A fault planted with
+  // +sram_fault=TEXT lands in each macro whose path contains TEXT.
+  localparam string MACRO_PATHS [21] = '{
+    "u_window.g_bank[0].u_sram.g_128x64.u_macro", "u_window.g_bank[1].u_sram.g_128x64.u_macro",
+    "u_window.g_bank[2].u_sram.g_128x64.u_macro", "u_window.g_bank[3].u_sram.g_128x64.u_macro",
+    "u_window.g_bank[4].u_sram.g_128x64.u_macro", "u_window.g_bank[5].u_sram.g_128x64.u_macro",
+    "u_window.g_bank[6].u_sram.g_128x64.u_macro", "u_window.g_bank[7].u_sram.g_128x64.u_macro",
+    "u_iddet.u_fft.u_mem0.g_128x64.u_macro", "u_iddet.u_fft.u_mem1.g_128x64.u_macro",
+    "u_coef.u_sram.g_64x256.u_macro", "u_cand.u_mem.g_256x34.u_macro",
+    "u_tracker.u_cell_table.g_256x64.u_macro",
+    "u_tracker.g_history[0].u_bank.g_256x64.u_macro", "u_tracker.g_history[1].u_bank.g_256x64.u_macro",
+    "u_tracker.g_history[2].u_bank.g_256x64.u_macro", "u_tracker.g_history[3].u_bank.g_256x64.u_macro",
+    "u_tracker.g_history[4].u_bank.g_256x64.u_macro", "u_tracker.g_history[5].u_bank.g_256x64.u_macro",
+    "u_tracker.g_history[6].u_bank.g_256x64.u_macro", "u_tracker.g_history[7].u_bank.g_256x64.u_macro"
+  };
+
+  function automatic logic [20:0] faulty_macros(string text);
+    logic [20:0] found = '0;
+    for (int m = 0; m < 21; m++) begin
+      for (int i = 0; i + text.len() <= MACRO_PATHS[m].len(); i++) begin
+        if (MACRO_PATHS[m].substr(i, i + text.len() - 1) == text) found[m] = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  // table rows written before TAP operations must read back unchanged after them (word 5 may hold a
+  // planted fault)
+  logic [63:0] kept_pattern [3];
+  int          kept_macro [3] = '{8, 0, 4};
+  int          kept_row [3] = '{3, 250, 6};
+
+  task automatic write_kept_rows();
+    foreach (kept_pattern[k]) begin
+      kept_pattern[k] = {$urandom, $urandom};
+      table_write(kept_macro[k], kept_row[k], kept_pattern[k]);
+    end
+  endtask
+
+  task automatic check_kept_rows(string after);
+    logic [63:0] data;
+    foreach (kept_pattern[k]) begin
+      table_read(kept_macro[k], kept_row[k], data);
+      if (data !== kept_pattern[k]) begin
+        fail($sformatf("table %0d row %0d reads %h after %s, written %h", kept_macro[k], kept_row[k], data, after,
+                       kept_pattern[k]));
+      end
+    end
+  endtask
+
+  // TAP instructions and scans that must not hand the macros to BIST or start a run
+  task automatic tap_traffic();
+    logic [31:0] value;
+    tap_load_ir(4'h1);
+    tap_check_idcode();
+    tap_load_ir(4'hF);
+    tap_check_bypass();
+    tap_scan_dr(32, 32'hFFFF_FFFF, value);
+    tap_load_ir(4'h9);
+    tap_scan_dr(32, 32'hFFFF_FFFC, value);
+    tap_scan_dr(32, 32'h0, value);
+    tap_load_ir(4'h8);
+    tap_check_bypass();
+    tap_load_ir(4'h1);
+    tap_check_idcode();
+  endtask
+
   task automatic test_mbist(bit with_fault);
     logic [31:0] value;
+    logic [31:0] first;
+    logic [20:0] expected = '0;
     string       fault_path = "";
-    int          expected_macro = -1;
     int          polls = 0;
     int unsigned start_cyc;
     int unsigned cycles;
@@ -839,9 +911,10 @@
         fail("mbist_fault needs +sram_fault=<instance path text>");
         finish_run();
       end
-      for (int i = 0; i + 6 <= fault_path.len(); i++) begin
-        if (fault_path.substr(i, i + 5) == "u_coef") expected_macro = 10;
-        if (fault_path.substr(i, i + 5) == "u_cand") expected_macro = 11;
+      expected = faulty_macros(fault_path);
+      if (expected == '0) begin
+        fail($sformatf("+sram_fault=%s names no macro", fault_path));
+        finish_run();
       end
     end
 
@@ -877,14 +950,21 @@
     if (value[31:23] !== 9'h0) fail($sformatf("BIST status bits 31 to 23 are %h", value[31:23]));
     if (with_fault) begin
       if (!value[1]) fail("BIST passed with a stuck bit");
-      if ($countones(value[22:2]) != 1) fail($sformatf("BIST fail bits %b, expected one macro", value[22:2]));
-      if (expected_macro >= 0 && !value[expected_macro + 2]) fail($sformatf("fail bit of macro %0d not set", expected_macro));
+      if (value[22:2] !== expected) fail($sformatf("BIST fail bits %b, expected %b", value[22:2], expected));
     end else begin
       if (value[22:1] !== '0) fail($sformatf("BIST failed: status %h", value));
       $display("FIGURE mbist_cycles %0d", cycles);
       if (cycles > 50000) fail($sformatf("BIST took %0d cycles, limit 50000", cycles));
     end
     if (fwd_count - forwarded_before < 5) fail("forwarded samples stopped during BIST");
+
+    // Done and the fail bits hold through further status scans, so no second run starts. A run lasts longer
+    // than the time between two captures.
+    first = value;
+    for (int n = 0; n < 4; n++) begin
+      tap_scan_dr(32, 32'h2, value);
+      if (value !== first) fail($sformatf("BIST status %h after %h, with no start", value, first));
+    end
 
     // the macros back to the core after a core reset; Test-Logic-Reset clears bist_sel and selects IDCODE
     if (with_fault) begin
@@ -899,6 +979,11 @@
     wait_tracker_ready();
     check_table_path(5, 99);
     check_table_path(8, 1);
+
+    // later TAP work leaves the macros to the core
+    write_kept_rows();
+    tap_traffic();
+    check_kept_rows("TAP scans with bist_sel low");
   endtask
 
   // ---------------------------------------------------------------------------------------------------------

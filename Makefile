@@ -1,13 +1,13 @@
-# Kazanlak-SFTD implementation flow: synthesis, floorplan, scan, placement and placed timing
+# Kazanlak-SFTD implementation flow: synthesis, floorplan, scan, placement, clock trees, routing and GDS
 
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: flow synth floorplan scan place scan-chains place-timing check-floorplan pictures clean-flow FORCE
+.PHONY: flow synth floorplan scan place cts route scan-chains place-timing check-floorplan pictures clean-flow FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
-flow: place check-floorplan scan-chains place-timing pictures
+flow: place check-floorplan scan-chains place-timing cts-timing route-timing gds pictures
 
 # Each stage depends on its stamp alone. The stamp is rewritten when the content of the stage's
 # inputs or settings changes, so that new file dates after a checkout redo nothing.
@@ -73,6 +73,73 @@ $(PLACE_DB): $(STAMP_DIR)/place.sum
 	@grep "^scan stitch" $(LAYOUT_DIR)/place.log
 	@grep -A2 "^placed timing" $(LAYOUT_DIR)/place.log
 
+CTS_DB = $(LAYOUT_DIR)/cts.odb
+CTS_INPUTS = $(PLACE_DB) flow/cts.tcl flow/common.tcl flow/test_modes.tcl $(wildcard constraints/*.sdc)
+CTS_SETTINGS = $(LAYOUT_SETTINGS) FAST_LIBS PLACE_DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW \
+  CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_HOLD_CELLS CTS_MACRO_BUFFER CTS_HOLD_MARGIN HOLD_TEST_MODES FLOOR_HALO
+$(STAMP_DIR)/cts.sum: $(CTS_INPUTS) FORCE
+	@$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+cts: $(CTS_DB)
+$(CTS_DB): $(STAMP_DIR)/cts.sum
+	$(PNR_RUN) flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 || (tail -20 $(LAYOUT_DIR)/cts.log; exit 1)
+	@grep -A3 "^timing after the clock tree" $(LAYOUT_DIR)/cts.log
+
+ROUTE_DB = $(LAYOUT_DIR)/route.odb
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
+ROUTE_INPUTS = $(CTS_DB) flow/route.tcl flow/common.tcl flow/test_modes.tcl $(wildcard constraints/*.sdc)
+ROUTE_SETTINGS = $(CTS_SETTINGS) FLOOR_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN \
+  ROUTE_TIME_LIMIT ROUTE_FILL_CELLS FINAL_DIR
+$(STAMP_DIR)/route.sum: $(CTS_DB) FORCE
+	@$(call stamp,$(LAYOUT_DIR)/cts.def $(filter-out $(CTS_DB),$(ROUTE_INPUTS)),$(ROUTE_SETTINGS))
+
+route: $(ROUTE_DB)
+$(ROUTE_DB): $(STAMP_DIR)/route.sum
+	$(PNR_RUN) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1 || (tail -20 $(LAYOUT_DIR)/route.log; exit 1)
+	@grep -A3 "^timing on extracted wires" $(LAYOUT_DIR)/route.log
+
+# Timing after the clock tree and after routing in every mode, read by the sign-off timer one corner
+# a session: setup at the slow corner, hold at the fast one. Each stage adds its lines to the run table.
+STAGE_TIMING_CORNERS = slow fast
+STAGE_TIMING_RUNS = $(foreach mode,$(PLACE_TIMING_MODES),$(foreach corner,$(STAGE_TIMING_CORNERS),$(mode)-$(corner)))
+RUN_TABLE = $(BUILD_DIR)/runs.csv
+.PRECIOUS: $(LAYOUT_DIR)/cts_timing_%.tsv $(LAYOUT_DIR)/route_timing_%.tsv
+
+$(LAYOUT_DIR)/cts_timing_%.tsv: $(CTS_DB) flow/stage_timing.tcl $(wildcard constraints/*.sdc)
+	TIMING_DEF=$(LAYOUT_DIR)/cts.def TIMING_MODE=$(firstword $(subst -, ,$*)) TIMING_CORNER=$(lastword $(subst -, ,$*)) \
+	TIMING_PARASITICS=placement TIMING_OUT=$(basename $@) $(SIGNOFF_TIMER) flow/stage_timing.tcl \
+	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
+
+$(LAYOUT_DIR)/route_timing_%.tsv: $(ROUTE_DB) flow/stage_timing.tcl $(wildcard constraints/*.sdc)
+	TIMING_DEF=$(FINAL_DEF) TIMING_MODE=$(firstword $(subst -, ,$*)) TIMING_CORNER=$(lastword $(subst -, ,$*)) \
+	TIMING_PARASITICS=extracted TIMING_OUT=$(basename $@) $(SIGNOFF_TIMER) flow/stage_timing.tcl \
+	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
+
+.PHONY: cts-timing route-timing
+cts-timing: $(LAYOUT_DIR)/cts_timing.done
+$(LAYOUT_DIR)/cts_timing.done: $(foreach run,$(STAGE_TIMING_RUNS),$(LAYOUT_DIR)/cts_timing_$(run).tsv) flow/run_table.py
+	python3 flow/run_table.py $(LAYOUT_DIR) $(RUN_TABLE) cts
+	@touch $@
+
+route-timing: $(LAYOUT_DIR)/route_timing.done
+$(LAYOUT_DIR)/route_timing.done: $(foreach run,$(STAGE_TIMING_RUNS),$(LAYOUT_DIR)/route_timing_$(run).tsv) flow/run_table.py
+	python3 flow/run_table.py $(LAYOUT_DIR) $(RUN_TABLE) route
+	@touch $@
+
+# GDS from the final DEF with the kit's cell layouts; the SRAMs stay black boxes
+GDS_FILE = $(FINAL_DIR)/$(DESIGN).gds
+empty :=
+space := $(empty) $(empty)
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+.PHONY: gds
+gds: $(GDS_FILE)
+$(GDS_FILE): $(ROUTE_DB) flow/gds.py
+	python3 flow/gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --black-box '^($(subst $(space),|,$(MACROS)))$$' \
+	  --out $(FINAL_DIR)/$(DESIGN).new.gds > $(FINAL_DIR)/gds.log 2>&1 || (cat $(FINAL_DIR)/gds.log; exit 1)
+	@mv $(FINAL_DIR)/$(DESIGN).new.gds $@
+	@cat $(FINAL_DIR)/gds.log
+
 # scan chains traced from the placed layout, held to the scan rules and written as a hand-off view
 SCAN_CHAINS_FILE = $(BUILD_DIR)/scan/chains.txt
 SCAN_CHAINS_INPUTS = $(LAYOUT_DIR)/place.def flow/write_scan_def.py
@@ -110,7 +177,7 @@ check-floorplan: $(PLACE_DB)
 	python3 flow/check_floorplan.py $(LAYOUT_DIR)/place.def
 
 # small pictures of each stage
-STAGES = floorplan scan place
+STAGES = floorplan scan place cts route
 pictures: $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).png)
 $(STAMP_DIR)/picture_%.sum: $(LAYOUT_DIR)/%.odb flow/picture.tcl FORCE
 	@$(call stamp,$(LAYOUT_DIR)/$*.def flow/picture.tcl,CELL_LEFS MACRO_LEFS TECH_LEF)
@@ -121,7 +188,7 @@ $(BUILD_DIR)/%.png: $(STAMP_DIR)/picture_%.sum
 	  || (tail -20 $(LAYOUT_DIR)/$*_picture.log; exit 1)
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/synth.log $(LAYOUT_DIR) $(BUILD_DIR)/scan $(STAMP_DIR) \
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/synth.log $(LAYOUT_DIR) $(FINAL_DIR) $(BUILD_DIR)/scan $(STAMP_DIR) \
 	  $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).png)
 
 # The test command of every landing: the model's self-test, the RTL checks of the sign-off command

@@ -12,6 +12,10 @@ source constraints/derate.sdc
 # Scan shift is off: the scan muxes and the clock gates' test enables are held inactive.
 set_case_analysis 0 [get_ports scan_en]
 
+# The TAP holds no SCAN instruction outside scan test, so the reset synchronizers' bypass is closed
+# (scan_mode is the inverse of this flop's QN).
+set_case_analysis 1 [get_pins {u_tap.scan_mode*/QN}]
+
 source constraints/boundary.sdc
 
 # port budgets count from the mean clock arrival at the registers

@@ -3,8 +3,21 @@
 foreach lef [list $env(TECH_LEF) {*}$env(CELL_LEFS) {*}$env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $env(SLOW_LIBS) {
-  read_liberty $lib
+
+# The slow corner alone up to placement. From the clock tree on, a stage sets ::flow_corners so that
+# hold is also repaired at the fast corner; the macros have one view, which serves both.
+if {[info exists ::flow_corners]} {
+  define_corners slow fast
+  foreach lib $env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $env(SLOW_LIBS) {
+    read_liberty $lib
+  }
 }
 
 # The layout leaves scan_en free, which the functional constraints hold low, so that its tree is

@@ -74,8 +74,31 @@ proc macro_size {name} {
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
+# The router reaches a macro's M4 pins only along M4 tracks, so each macro is moved down (or up, at
+# the core's lower edge) until its pins' centres lie on them.
 proc place_at {name x y orientation} {
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [lsort -integer [$tracks getGridY]] track_origin track_next
+  set step [expr {$track_next - $track_origin}]
+  set pin_center ""
+  foreach mterm [[[$block findInst $name] getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {$pin_center eq "" && [[$shape getTechLayer] getName] eq "M4"} {
+          set pin_center [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set y_dbu [expr {round($y * $dbu)}]
+  set off_track [expr {($y_dbu + $pin_center - $track_origin) % $step}]
+  set y_dbu [expr {$y_dbu - $off_track}]
+  if {$y_dbu < [[$block getCoreArea] yMin]} {
+    incr y_dbu $step
+  }
+  place_macro -macro_name $name -location [list $x [expr {double($y_dbu) / $dbu}]] -orientation $orientation -exact
 }
 
 set window [find_macros fakeram7_128x64 u_window.*]

@@ -17,6 +17,9 @@ vt_libs = $(foreach group,AO_$(1)VT_SS_nldm_211120 INVBUF_$(1)VT_SS_nldm_220122 
   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib
 SLOW_LIBS = $(call vt_libs,L) $(call vt_libs,R) $(call vt_libs,SL) \
   $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+# fast corner (FF, 0.77 V, 0 C) for hold, from the clock tree on
+FAST_LIBS = $(foreach vt,L R SL,$(subst _SS_,_FF_,$(call vt_libs,$(vt)))) \
+  $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
 CELL_LEFS = $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT_LEF_DIR)/$(macro).lef)
 
@@ -74,9 +77,36 @@ PLACE_TIMING_GATED = func mbist
 PLACE_WNS_TARGET = -37
 SIGNOFF_TIMER = openroad -no_init -no_splash -threads $(TIMING_THREADS) -exit
 
-export DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS SYNTH_NETLIST FLOW_SDC TAP_CELL \
+# clock trees: LVT buffers, wires estimated on M5; the skew bound keeps the port registers near
+# the mean arrival that the port budgets count from
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_WIRE_LAYER = M5
+CTS_MAX_SKEW = 30
+CTS_MAX_SLEW = 60
+CTS_CLUSTER_SIZE = 30
+CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
+# the kit's delay cells, which the placement's list bars, serve hold repair
+CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+CTS_HOLD_MARGIN = 10
+# modes whose hold checks the repair heeds beside the functional ones
+HOLD_TEST_MODES = shift capture
+
+# routing: clock trunks on the upper signal layers; hold repair on global routes keeps a smaller
+# margin, since the estimate is closer to extraction there
+ROUTE_CLOCK_LAYERS = M4-M7
+ROUTE_LAYER_ADJUSTMENT =
+ROUTE_HOLD_MARGIN = 5
+ROUTE_TIME_LIMIT = 3600
+ROUTE_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+FINAL_DIR = $(BUILD_DIR)/final
+
+export DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS SYNTH_NETLIST FLOW_SDC TAP_CELL \
   FLOOR_UTILIZATION FLOOR_UTILIZATION_GROWTH FLOOR_ASPECT FLOOR_CORE_MARGIN FLOOR_HALO \
   FLOOR_PIN_CHANNEL FLOOR_WEST_STRIP FLOOR_EAST_STRIP FLOOR_VOTE_CHANNEL FLOOR_CELL_TABLE \
   FLOOR_HISTORY FLOOR_TAP_DISTANCE FLOOR_BUMP_PITCH FLOOR_SIGNAL_LAYERS \
   SCAN_KEEP_PLAIN SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_BAND PLACE_DENSITY PLACE_DONT_USE PLACE_SEED \
-  PLACE_TIMING_MODES PLACE_TIMING_GATED PLACE_WNS_TARGET
+  PLACE_TIMING_MODES PLACE_TIMING_GATED PLACE_WNS_TARGET \
+  CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_HOLD_CELLS \
+  CTS_MACRO_BUFFER CTS_HOLD_MARGIN HOLD_TEST_MODES \
+  ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_TIME_LIMIT ROUTE_FILL_CELLS FINAL_DIR

@@ -1,0 +1,147 @@
+# Clock trees for clk, pclk and tck, then setup and hold repair at both corners
+set ::flow_corners 1
+source flow/common.tcl
+set_mode func
+load_checkpoint $env(FLOW_OUT_DIR)/place.odb
+set_dont_use $env(PLACE_DONT_USE)
+unset_dont_use $env(CTS_HOLD_CELLS)
+set block [ord::get_db_block]
+
+# The tree builder would put the SRAMs on a tree of their own that arrives well before the
+# registers, which costs hold buffers at every macro input. Their clock pins are taken off here
+# and hung on the register tree once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend macro_clocks [list $inst [[$pin getNet] getName]]
+  $pin disconnect
+}
+puts "clock tree: [llength $macro_clocks] macro clock pins taken off"
+
+# clock wires are estimated on M5, where the tree is routed
+set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+
+clock_tree_synthesis -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) -no_inverters \
+  -max_skew $env(CTS_MAX_SKEW) -max_slew $env(CTS_MAX_SLEW) -sink_clustering_size $env(CTS_CLUSTER_SIZE)
+
+# nets of the ungated tree of a clock port, and the leaf nets among them that clock registers
+proc tree_leaves {port} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[string match BUF* $name]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [string match *DF* $name]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Each SRAM gets a buffer of its own, at the level of the leaf buffers, fed from the net ahead of the
+# leaf buffer nearest to it. Its clock pin loads as much as a whole leaf cluster, so it is hung on no
+# leaf net itself.
+set leaf_drivers {}
+set buffer_master [[ord::get_db] findMaster $env(CTS_MACRO_BUFFER)]
+set buffer_width [$buffer_master getWidth]
+set count 0
+foreach macro $macro_clocks {
+  lassign $macro inst clock
+  if {![dict exists $leaf_drivers $clock]} {
+    set drivers {}
+    foreach net [tree_leaves $clock] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+    }
+    dict set leaf_drivers $clock $drivers
+  }
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach driver [dict get $leaf_drivers $clock] {
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no register leaf of $clock for [$inst getName]"
+  }
+
+  # the buffer stands just outside the macro's halo on its pin side; legalizing finds its site
+  set box [$inst getBBox]
+  set halo [expr {round($env(FLOOR_HALO) * [$block getDefUnits])}]
+  if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMax] + $halo}]
+  } else {
+    set x [expr {[$box xMin] - $halo - $buffer_width}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$count"]
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_macro_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  incr count
+  puts [format "clock tree: %s beside %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+detailed_placement
+
+# Port budgets follow the tree from here on, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $env(FLOW_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source flow/test_modes.tcl
+set_wire_values
+set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+
+# repair at both corners; hold keeps a margin for the difference between estimate and extraction
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $env(CTS_HOLD_MARGIN)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+puts "timing after the clock tree"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_clock_skew -digits 1
+report_cts -out_file $env(FLOW_OUT_DIR)/cts.rpt
+
+write_checkpoint_files cts
+report_design_area

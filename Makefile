@@ -191,14 +191,35 @@ clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/synth.log $(LAYOUT_DIR) $(FINAL_DIR) $(BUILD_DIR)/scan $(STAMP_DIR) \
 	  $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).png)
 
+# Project checks on the routed layout: the feed points of the drop analysis, taken from the bump sites,
+# and the routed timing lines held to no overflow, no router violation and no negative slack.
+POWER_SOURCES = $(LAYOUT_DIR)/power_sources.toml
+$(POWER_SOURCES): $(FLOORPLAN_DB) flow/power_sources.py
+	python3 flow/power_sources.py $(LAYOUT_DIR)/bumps.tsv $@
+
+$(FINAL_DEF): $(ROUTE_DB)
+	@test -f $@
+
+.PHONY: check-routed
+check-routed: route-timing
+	python3 flow/check_routed.py --self-test $(BUILD_DIR)/bad_routed
+	python3 flow/check_routed.py $(RUN_TABLE)
+
+# netlist simulations, target checks and equivalence, all on the routed layout
+SIM_DEF = $(FINAL_DEF)
+TARGET_DEF = $(FINAL_DEF)
+include tools/sim.mk
+include sim/sim.mk
+
 # The test command of every landing: the model's self-test, the RTL checks of the sign-off command
-# (bench and mutants), the flow at full size through placement, the early sign-off run on the placed
-# DEF, and the floorplan and scan checks that the flow target runs.
+# (bench and mutants), the flow at full size through routing and GDS with its floorplan, scan and
+# routed checks, the equivalence of the routed netlist to the RTL, and the early sign-off run on the
+# placed DEF.
 SIGNOFF_CONFIG = signoff/sftd.toml
 SIGNOFF_CORES = 8
 .PHONY: test test-model test-function test-early signoff
 
-test: test-model test-function flow test-early
+test: test-model test-function flow $(POWER_SOURCES) check-routed equiv-layout test-early
 
 test-model:
 	python3 -m pytest -q tests
@@ -209,6 +230,8 @@ test-function:
 test-early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Every stage that exists, then the whole sign-off run.
-signoff: flow
+# Every stage, the project's own checks and simulations, then the whole sign-off run and the checks
+# that read its figures.
+signoff: flow $(POWER_SOURCES) check-routed sim sim-self-test equiv-layout equiv-self-test
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(MAKE) check-targets BENCH_REPORT=build/signoff/sftd/report.json

@@ -1,4 +1,4 @@
-include = "signoff/sftd.limits.toml"
+include = ["signoff/sftd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # clk and pclk are one tester waveform in scan shift and capture, and asynchronous otherwise
@@ -110,3 +110,8 @@ scheme = "synchroniser"
 from = ["u_mbist.done", "u_mbist.status_fail"]
 gated_by = ["u_tap.state"]
 reason = "BIST status, stable once a run has ended, read by the TAP; its synchronizer is cleared in Test-Logic-Reset"
+
+# the drop analysis is fed at the bump sites, as points on each rail's M9 strap under its pad
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/sftd/layout/power_sources.toml"

@@ -72,12 +72,9 @@ set_max_delay 740.7 -ignore_clock_latency -from [get_clocks pclk] -to [get_clock
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk] ;# asynchronous clocks have no hold relation
 
 # clk and TAP: BIST start and select into the core, done and fail back, all through
-# synchronizers; the static scan_mode level too.
+# synchronizers.
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk] ;# asynchronous clocks have no hold relation
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck] ;# asynchronous clocks have no hold relation
 
-# TAP and APB: the static scan_mode level into the APB reset synchronizers
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks pclk] ;# asynchronous clocks have no hold relation

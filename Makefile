@@ -191,11 +191,12 @@ clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/synth.log $(LAYOUT_DIR) $(FINAL_DIR) $(BUILD_DIR)/scan $(STAMP_DIR) \
 	  $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).png)
 
-# Project checks on the routed layout: the feed points of the drop analysis, taken from the bump sites,
+# Project checks on the routed layout: the feed points of the drop analysis, at the bump sites on the
+# grid's M9 straps,
 # and the routed timing lines held to no overflow, no router violation and no negative slack.
 POWER_SOURCES = $(LAYOUT_DIR)/power_sources.toml
 $(POWER_SOURCES): $(FLOORPLAN_DB) flow/power_sources.py
-	python3 flow/power_sources.py $(LAYOUT_DIR)/bumps.tsv $@
+	python3 flow/power_sources.py $(LAYOUT_DIR)/floorplan.def $@
 
 $(FINAL_DEF): $(ROUTE_DB)
 	@test -f $@

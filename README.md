@@ -15,29 +15,36 @@ the east third.
 
 ## Targets and results
 
+The block is **not signed off**. The whole sign-off run (signoff-1) passed every check but the static IR drop,
+which misses by a factor of three, and two constraint checks that a mid-run edit disturbed (see the run record).
+
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Search load, all four streams in real time | at most 55% | 54.62% | bench run workload, 73820a1 |
-| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | bench run workload, 73820a1 |
-| March C- on all 21 macros | at most 50,000 cycles | 4,918 cycles (RTL) | bench run mbist, 73820a1 |
-| Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 75,815 synthesized | synth-1, 2cc42f9 |
+| Search load, all four streams in real time | at most 55% | 54.62% | signoff-1 bench, 7fb36ed |
+| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | signoff-1 bench, 7fb36ed |
+| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles (bench), passes on both netlists in gate simulation | signoff-1, 7fb36ed |
+| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | passed: setup +7.4 ps, hold +8.8 ps (routed, flow's reading) | signoff-1 slack, 99087c9 layout |
+| Static IR drop at 1.25 x peak | 3% (2.4% at peak) | **7.9% VDD, 9.0% VSS** at 169.5 mW | ir-1, b9f8487 |
 | SLVT share of cells | at most 35% | 7.8% after placement | place-1, d3dbe4f |
-| Placed setup WNS at SS, func and mbist | within 5% of the period (-37 ps) | +12.4 ps (ideal clocks) | place-1, d3dbe4f |
+| 16 scan chains in placement order, within one flop, lockup latches | | 16 chains of 974 to 975, 14 lockup latches | route-5, 99087c9 |
+| Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 74,952 synthesized | signoff-1 size, aa5bc49 RTL |
 | Utilization at the start | 63% | 64.8% after legalization | place-1, d3dbe4f |
-| Timing closed in all modes at SS with OCV, hold at FF | slack >= 0 | not yet run (no clock tree or routing) | |
-| Static IR drop | 2.4% at peak | not yet run | |
-| 16 scan chains within one flop, lockup latches at domain steps | | 16 chains of 974 to 975, 12 lockups | place-1, d3dbe4f |
-| March C- on the final netlist | at most 50,000 cycles | not yet run | |
+| Routing | no overflow, no violation, M1 to M7 | 0 overflow, 0 violations, signals on M2 to M7 | signoff-1 routing |
+| DRC, LVS | no marker beyond a stock block's, no open or short | passed | signoff-1 drc, lvs |
+| Coverage | 90% of lines and branches | passed | signoff-1 coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | CI at 7fb36ed |
 
 ## Status
 
-Closed: the specification and interface, the review table, the reference model, the whole RTL at 32 lanes with
-all 21 macros, the self-checking testbench (12 runs, all passing), the constraints of the four modes, and the
-flow through floorplan, scan and placement on the designed floorplan.
+RTL freeze is declared at commit aa5bc49 (the reset synchronizers' bypass as a kit cell was the last change);
+later RTL changes need a reason from a report, a review finding or a failing test, and are recorded in `runs/`.
 
-Open: clock trees, routing, GDS and the full sign-off run in every mode, the netlist simulations of scan shift
-and BIST, coverage, and the static IR-drop analysis. The block is not signed off. Every open sign-off item is
-listed in `signoff/pending` (`tb/pending` for the bench) with its figure and cause.
+Closed: the specification, interface and review table, the reference model, the whole RTL at 32 lanes with all
+21 macros, the self-checking testbench (12 runs) with mutants and coverage, the constraints of the four modes,
+and the flow from synthesis through scan, clock trees, routing and GDS, with netlist simulations of scan shift,
+reset and BIST. Open: the static IR drop (the grid must be strengthened over the macros and lane groups), and a
+clean whole sign-off run on one build. Every open sign-off item stands in `signoff/pending` with its figure and
+cause.
 
 ## Working with the repository
 
@@ -47,12 +54,14 @@ equivalence run on the team's tools; all that names them is in `tools/` (see `to
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model self-test, `signoff run --only lock,design,bench,mutants`, the flow at full size through placement, `signoff run --early` on the placed DEF, and the floorplan check |
-| `make flow` | synthesis, floorplan, scan, placement, the floorplan check and the layout pictures |
-| `make signoff` | every stage from a clean checkout and the whole `signoff run` |
+| `make test` | the test command: model self-test, `signoff run --only lock,design,bench,mutants`, the flow at full size through routing and GDS with its floorplan, scan and routed checks, the equivalence of the routed netlist to the RTL, and `signoff run --early` on the placed DEF |
+| `make flow` | synthesis, floorplan, scan, placement, clock trees, routing, GDS, their checks and pictures |
+| `make signoff` | every stage from a clean checkout, the netlist simulations and their self-tests, the whole `signoff run` and the project's target checks |
 | `python3 tests/gen_cases.py` | writes the bench's cases into `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed. A stage is redone when the content of its inputs changes.
+The block is flat, so there is no hierarchy to time flat. The hand-off views (routed DEF and database, GDS,
+netlist, SDC by mode, scan description, netlist simulations of shift and BIST) are built under `build/sftd/`.
 
 ## Layout of the repository
 
@@ -63,8 +72,9 @@ equivalence run on the team's tools; all that names them is in `tools/` (see `to
 | `model/` | the bit-accurate Python reference model |
 | `tests/` | the case generator, its generated cases and the model's self-test |
 | `tb/` | the top-level testbench |
+| `sim/` | netlist simulations (scan shift, reset, BIST) and the project's target checks |
 | `constraints/` | one SDC per mode (`func`, `shift`, `capture`, `mbist`) |
-| `flow/` | floorplan, scan, placement and check scripts, and the flow's settings |
+| `flow/` | floorplan, scan, placement, clock tree, routing, GDS and check scripts, and the flow's settings |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits, drop-analysis feed points and the pending list |
 | `runs/` | the run table and a record of each run that decided something |

@@ -206,9 +206,17 @@ check-routed: route-timing
 	python3 flow/check_routed.py --self-test $(BUILD_DIR)/bad_routed
 	python3 flow/check_routed.py $(RUN_TABLE)
 
+# The scan description of the final layout, whose repair may resize the lockup latches, is the
+# hand-off view that the scan simulation and the target checks read.
+FINAL_CHAINS_FILE = $(BUILD_DIR)/scan/chains_final.txt
+$(FINAL_CHAINS_FILE): $(FINAL_DEF) flow/write_scan_def.py
+	python3 flow/write_scan_def.py $(FINAL_DEF) $@.new
+	@mv $@.new $@
+
 # netlist simulations, target checks and equivalence, all on the routed layout
 SIM_DEF = $(FINAL_DEF)
 TARGET_DEF = $(FINAL_DEF)
+SIM_CHAINS_FILE = $(FINAL_CHAINS_FILE)
 include tools/sim.mk
 include sim/sim.mk
 

@@ -63,3 +63,24 @@ under each bump; it is listed in the pending list.
 
 The remaining items of signoff-1 (mutants, goals, faults, record) are in its report; the mutants check passes in
 CI at 7fb36ed (27 of 30, 17 of 20 in control logic).
+
+The whole run ended as follows (verdict lines of signoff-1):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for sftd: run once with --record, and commit it
+   figures: ... synth_cells=75141 die_area_um2=39676 core_area_um2=37940 cell_area_um2=12798
+            power_mw=169.5 period_ns=0.7407 setup_slack_ns=0.001984 hold_slack_ns=0.008817 ...
+   SIGNOFF FAIL sftd (not signed off): 26 passed; failed: ir, sdc, exceptions, record;
+                not applicable: frozen, antenna, levels, faults
+
+Coverage was 98.2% of lines and 97.2% of branches, mutants 90% and 85% in control logic, utilization 65.5%. The
+sign-off timer's worst setup slack over every mode and corner is +2.0 ps and its worst hold slack +8.8 ps. No run
+has been recorded yet (``--record``), since none has been clean; that stands in the pending list.
+
+The netlist simulations on the final netlist (``make sim``) passed: scan shift through all 16 chains (1,950 shift
+edges against the scan description of the final layout), the four-state run from reset, and March C- on all 21
+macros through the TAP in 2,576 clk cycles from the start to done (6,919 to the TAP's reading).

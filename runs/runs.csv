@@ -3,5 +3,5 @@ synth-1,2026-12-25,2cc42f9,synthesis,75815,22514,9.4,-151,-68585,,,,before repai
 place-1,2026-12-25,d3dbe4f,placement,81406,24588,7.8,12.4,0,30.0,,,func and mbist at SS with ideal clocks; 16 chains; utilization 64.8%
 route-4,2026-12-25,8ec7546,routing,,24783,,22.1,0,9.3,0,0,sign-off reading of slack and clocks; SRAM clock buffers added
 route-5,2026-12-25,99087c9,routing,74952,24839,,7.4,0,8.8,0,0,RTL aa5bc49; SS setup func/mbist, hold at FF; 16 chains, 14 lockups
-signoff-1,2026-12-25,99087c9,sign-off,74952,24839,,,,,0,0,whole run: all but sdc/exceptions (mended at 7fb36ed) and ir passed
+signoff-1,2026-12-25,99087c9,sign-off,75141,24839,,2.0,0,8.8,0,0,whole run: all but sdc/exceptions (mended at 7fb36ed) and ir passed
 ir-1,2026-12-25,b9f8487,sign-off,74952,24839,,,,,,,static drop 7.9% VDD and 9.0% VSS at 169.5 mW against 2.4%

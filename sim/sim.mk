@@ -10,6 +10,9 @@ SIM_LAYOUT_NETLIST = $(SIM_BUILD_DIR)/netlist.v
 SIM_NETLIST ?= $(SIM_LAYOUT_NETLIST)
 SIM_RUN = python3 sim/netlist_sim.py
 
+# the scan description that the scan simulation and the target checks read
+SIM_CHAINS_FILE ?= $(SCAN_CHAINS_FILE)
+
 # layout and bench figures for the target checks
 TARGET_DEF ?= $(LAYOUT_DIR)/place.def
 BENCH_REPORT ?= build/signoff/function/report.json
@@ -30,8 +33,8 @@ $(SIM_LAYOUT_NETLIST): $(SIM_DEF) sim/write_netlist.tcl
 
 sim: sim-scan sim-reset sim-mbist
 
-sim-scan: $(SIM_NETLIST) $(SCAN_CHAINS_FILE)
-	$(SIM_RUN) scan --netlist $(SIM_NETLIST) --chains $(SCAN_CHAINS_FILE) --out $(SIM_BUILD_DIR)/scan --timeout $(SIM_TIMEOUT)
+sim-scan: $(SIM_NETLIST) $(SIM_CHAINS_FILE)
+	$(SIM_RUN) scan --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS_FILE) --out $(SIM_BUILD_DIR)/scan --timeout $(SIM_TIMEOUT)
 
 sim-reset: $(SIM_NETLIST)
 	$(SIM_RUN) reset --netlist $(SIM_NETLIST) --out $(SIM_BUILD_DIR)/reset --timeout $(SIM_TIMEOUT)
@@ -40,15 +43,15 @@ sim-mbist: $(SIM_NETLIST)
 	$(SIM_RUN) mbist --netlist $(SIM_NETLIST) --out $(SIM_BUILD_DIR)/mbist --timeout $(SIM_TIMEOUT)
 
 # each simulation and check must fail on its bad inputs
-sim-self-test: $(SIM_NETLIST) $(SCAN_CHAINS_FILE)
-	$(SIM_RUN) self-test scan --netlist $(SIM_NETLIST) --chains $(SCAN_CHAINS_FILE) --out $(SIM_BUILD_DIR)/bad_scan \
+sim-self-test: $(SIM_NETLIST) $(SIM_CHAINS_FILE)
+	$(SIM_RUN) self-test scan --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS_FILE) --out $(SIM_BUILD_DIR)/bad_scan \
 	  --timeout $(SIM_TIMEOUT)
 	$(SIM_RUN) self-test reset --netlist $(SIM_NETLIST) --out $(SIM_BUILD_DIR)/bad_reset --timeout $(SIM_TIMEOUT)
 	$(SIM_RUN) self-test mbist --netlist $(SIM_NETLIST) --out $(SIM_BUILD_DIR)/bad_mbist --timeout $(SIM_TIMEOUT)
 	python3 sim/check_targets.py --self-test $(SIM_BUILD_DIR)/bad_targets
 
-check-targets: $(SCAN_CHAINS_FILE)
-	python3 sim/check_targets.py --def $(TARGET_DEF) --chains $(SCAN_CHAINS_FILE) --bench $(BENCH_REPORT)
+check-targets: $(SIM_CHAINS_FILE)
+	python3 sim/check_targets.py --def $(TARGET_DEF) --chains $(SIM_CHAINS_FILE) --bench $(BENCH_REPORT)
 
 equiv: $(EQUIV_NETLIST)
 	$(EQUIV_RUN) --netlist $(EQUIV_NETLIST) --stages $(EQUIV_STAGES) --out $(BUILD_DIR)/equiv --budget $(EQUIV_BUDGET)

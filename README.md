@@ -15,24 +15,25 @@ the east third.
 
 ## Targets and results
 
-The block is **not signed off**. The whole sign-off run (signoff-1) passed every check but the static IR drop,
-which misses by a factor of three, and two constraint checks that a mid-run edit disturbed (see the run record).
+The block is **not signed off**. The whole sign-off run (signoff-1) passed 26 checks. It failed the static IR drop,
+which misses by a factor of three, two constraint checks whose causes were mended during the run, and the record
+of figures, which no clean run has written yet (see the run record).
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
 | Search load, all four streams in real time | at most 55% | 54.62% | signoff-1 bench, 7fb36ed |
 | Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | signoff-1 bench, 7fb36ed |
-| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles (bench), passes on both netlists in gate simulation | signoff-1, 7fb36ed |
-| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | passed: setup +7.4 ps, hold +8.8 ps (routed, flow's reading) | signoff-1 slack, 99087c9 layout |
+| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles (bench); 6,919 in the final netlist's simulation | signoff-1 bench and gatesim; make sim on the route-5 netlist |
+| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | passed: worst setup +2.0 ps, hold +8.8 ps over every mode and corner | signoff-1 slack, 99087c9 layout |
 | Static IR drop at 1.25 x peak | 3% (2.4% at peak) | **7.9% VDD, 9.0% VSS** at 169.5 mW | ir-1, b9f8487 |
 | SLVT share of cells | at most 35% | 7.8% after placement | place-1, d3dbe4f |
 | 16 scan chains in placement order, within one flop, lockup latches | | 16 chains of 974 to 975, 14 lockup latches | route-5, 99087c9 |
-| Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 74,952 synthesized | signoff-1 size, aa5bc49 RTL |
+| Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 75,141 synthesized (74,952 without buffers and ties) | signoff-1 size, aa5bc49 RTL |
 | Utilization at the start | 63% | 64.8% after legalization | place-1, d3dbe4f |
 | Routing | no overflow, no violation, M1 to M7 | 0 overflow, 0 violations, signals on M2 to M7 | signoff-1 routing |
 | DRC, LVS | no marker beyond a stock block's, no open or short | passed | signoff-1 drc, lvs |
-| Coverage | 90% of lines and branches | passed | signoff-1 coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | CI at 7fb36ed |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | signoff-1 coverage |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | signoff-1 mutants |
 
 ## Status
 

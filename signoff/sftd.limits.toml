@@ -130,3 +130,8 @@ max = 0
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 50000
+
+# outline at RTL freeze: 1.5:1, 63% starting utilization of cells and macros over the core
+[[goal]]
+figure = "die_area_um2"
+max = 39700

@@ -12,19 +12,19 @@ gds = "build/sftd/final/sftd.gds"
 # behavioural models of the kit's fakeram macros, written for this block
 [[macro]]
 name = "fakeram7_128x64"
-model = ["rtl/models/fakeram7_128x64.sv"]
+model = ["rtl/models/fakeram7_128x64.sv", "rtl/models/sram_model.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["rtl/models/fakeram7_64x256.sv"]
+model = ["rtl/models/fakeram7_64x256.sv", "rtl/models/sram_model.sv"]
 
 [[macro]]
 name = "fakeram7_256x34"
-model = ["rtl/models/fakeram7_256x34.sv"]
+model = ["rtl/models/fakeram7_256x34.sv", "rtl/models/sram_model.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.sv"]
+model = ["rtl/models/fakeram_256x64.sv", "rtl/models/sram_model.sv"]
 
 [[mode]]
 name = "func"

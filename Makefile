@@ -213,6 +213,8 @@ $(FINAL_CHAINS_FILE): $(FINAL_DEF) flow/write_scan_def.py
 	python3 flow/write_scan_def.py $(FINAL_DEF) $@.new
 	@mv $@.new $@
 
+include flow/test.mk
+
 # netlist simulations, target checks and equivalence, all on the routed layout
 SIM_DEF = $(FINAL_DEF)
 TARGET_DEF = $(FINAL_DEF)

@@ -3,6 +3,9 @@
 
 Usage: write_scan_def.py LAYOUT.def CHAINS.txt
        write_scan_def.py --self-test FOLDER
+
+The test setup of the description comes from the TAP's RTL (TAP_RTL) and the shift and capture
+constraints (SHIFT_SDC, CAPTURE_SDC).
 """
 
 import fnmatch
@@ -50,6 +53,135 @@ def read_pin_directions(paths):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+class SetupError(Exception):
+    pass
+
+
+def verilog_number(text):
+    """Value of a Verilog literal such as 4'h8, 32'h0000_0002, 3'd5 or 12; anything else raises ValueError."""
+    match = re.fullmatch(r"\s*(?:(\d+)?\s*'\s*([sS]?)([bodhBODH])\s*([0-9a-fA-F_]+)|(\d[\d_]*))\s*", text)
+    if not match:
+        raise ValueError(f"not a number: {text.strip()}")
+    if match.group(5) is not None:
+        return int(match.group(5).replace("_", ""))
+    base = {"b": 2, "o": 8, "d": 10, "h": 16}[match.group(3).lower()]
+    value = int(match.group(4).replace("_", ""), base)
+    if match.group(1) is not None and value >= 1 << int(match.group(1)):
+        raise ValueError(f"{text.strip()} does not fit its width")
+    return value
+
+
+def read_tap(path):
+    """Instruction codes, instruction register length, the Capture-IR value and the instruction that sets scan_mode."""
+    path = Path(path)
+    if not path.is_file():
+        raise SetupError(f"{path} does not exist")
+    text = path.read_text()
+    instructions = {}
+    for name, value in re.findall(r"^\s*localparam\s+logic\s*\[\s*\d+\s*:\s*0\s*\]\s+IR_(\w+)\s*=\s*([^;]+);", text, re.M):
+        try:
+            instructions[name] = verilog_number(value)
+        except ValueError as error:
+            raise SetupError(f"{path}: IR_{name}: {error}")
+    register = re.search(r"^\s*logic\s*\[\s*(\d+)\s*:\s*0\s*\]\s*ir\s*;", text, re.M)
+    capture = re.search(r"CAPTURE_IR\s*:\s*ir_shift_next\s*=\s*([^;]+);", text)
+    selects = re.search(r"scan_mode\s*<=\s*\(\s*ir_shift\s*==\s*IR_(\w+)\s*\)\s*;", text)
+    if not instructions or not register or not capture or not selects:
+        raise SetupError(f"{path}: instruction codes, the ir register, its capture value or the scan_mode "
+                         "update not found")
+    try:
+        capture_value = verilog_number(capture.group(1))
+    except ValueError as error:
+        raise SetupError(f"{path}: Capture-IR: {error}")
+    length = int(register.group(1)) + 1
+    if selects.group(1) not in instructions:
+        raise SetupError(f"{path}: scan_mode follows IR_{selects.group(1)}, which is not declared")
+    for name, code in instructions.items():
+        if code >= 1 << length:
+            raise SetupError(f"{path}: IR_{name} does not fit the {length}-bit instruction register")
+    return {"instructions": instructions, "length": length, "capture": capture_value, "scan": selects.group(1)}
+
+
+def read_sdc(path, seen=None):
+    """Clocks (port, period, edges) and port case values of an SDC file, through the files it sources from the project."""
+    path = Path(path)
+    if not path.is_file():
+        raise SetupError(f"{path} does not exist")
+    seen = set() if seen is None else seen
+    seen.add(path.resolve())
+    clocks = {}
+    cases = {}
+    for line in path.read_text().splitlines():
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] == "source" and len(words) == 2 and not Path(words[1]).is_absolute():
+            included = Path(words[1])
+            if included.resolve() not in seen:
+                more_clocks, more_cases = read_sdc(included, seen)
+                clocks.update(more_clocks)
+                cases.update(more_cases)
+        elif words[0] == "create_clock":
+            match = re.fullmatch(r"create_clock\s+-name\s+(\w+)\s+-period\s+([\d.]+)(?:\s+-waveform\s+\{\s*([\d.]+)\s+([\d.]+)\s*\})?"
+                                 r"\s+\[get_ports\s+(\w+)\]", " ".join(words))
+            if not match:
+                raise SetupError(f"{path}: clock not understood: {line.strip()}")
+            name, period, rise, fall, port = match.groups()
+            period = float(period)
+            clocks[name] = {"port": port, "period": period, "rise": float(rise or 0),
+                            "fall": float(fall) if fall else period / 2}
+        elif words[0] == "set_case_analysis":
+            match = re.fullmatch(r"set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]", " ".join(words))
+            if match:
+                cases[match.group(2)] = int(match.group(1))
+    return clocks, cases
+
+
+def load_sequence(code, length):
+    """TMS and TDI from Test-Logic-Reset through Shift-IR and Update-IR to Run-Test/Idle, one rising tck edge a bit."""
+    tms = "0" + "1100" + "0" * (length - 1) + "1" + "10"
+    tdi = "0" * 5 + "".join(str((code >> bit) & 1) for bit in range(length)) + "00"
+    return tms, tdi
+
+
+def number(value):
+    return f"{value:g}"
+
+
+def test_setup(layout, chains, tap_path, sdc_paths):
+    """Lines of the test setup: the instruction that selects scan, scan_mode, scan_en and the clocks of each mode."""
+    tap = read_tap(tap_path)
+    code = tap["instructions"][tap["scan"]]
+    width = (tap["length"] + 3) // 4
+    registers = sorted(name for name in layout.components if name.startswith("u_tap.scan_mode"))
+    if len(registers) != 1:
+        raise SetupError(f"{len(registers)} scan_mode registers in the layout, exactly one expected")
+    chain_clocks = sorted({element["clock"] for chain in chains for element in chain["elements"]}
+                          - {None})
+    tms, tdi = load_sequence(code, tap["length"])
+    lines = [
+        f"test instruction {tap['scan']} code 0x{code:0{width}x} length {tap['length']} capture 0x{tap['capture']:0{width}x}",
+        f"test load tms {tms} tdi {tdi}",
+        f"test scan_mode register {registers[0]} value 1",
+    ]
+    clock_lines = []
+    for mode, path in sdc_paths.items():
+        clocks, cases = read_sdc(path)
+        if "scan_en" not in cases:
+            raise SetupError(f"{path} does not set scan_en")
+        missing = [clock for clock in chain_clocks if clock not in clocks]
+        if missing:
+            raise SetupError(f"{path} defines no clock {', '.join(missing)}")
+        lines.append(f"test mode {mode} scan_en {cases['scan_en']} pulse {','.join(chain_clocks)}")
+        for name, clock in clocks.items():
+            clock_lines.append(f"test clock {mode} {name} port {clock['port']} period {number(clock['period'])} "
+                               f"rise {number(clock['rise'])} fall {number(clock['fall'])}")
+    values = [line.split()[4] for line in lines if line.startswith("test mode ")]
+    if len(set(values)) != len(values):
+        raise SetupError("shift and capture hold scan_en at the same value")
+    return lines + clock_lines
 
 
 def read_def(text):
@@ -275,12 +407,18 @@ def check(layout, chains, keep_plain):
     return failures, lengths
 
 
-def describe(chains, source, tree):
+def describe(chains, source, tree, setup):
     lines = [
         f"# Scan chains traced from {source}",
         "# Each scan flop stores its scan input and drives QN, so the chain inverts at every flop; buffers,",
         "# inverters and lockup latches on the way are counted too. Polarity + means that a flop holds the",
         "# bit as it was applied at the scan input, - its complement; the same goes for the scan output.",
+        "#",
+        "# The tester loads the scan instruction from Test-Logic-Reset with the tms and tdi bits below, one",
+        "# bit a rising edge of tck and the code least significant bit first. The TAP then stays in",
+        "# Run-Test/Idle, which holds scan_mode (the inverse of the register's QN) at 1. scan_en selects",
+        "# shift or capture, and each pulse of the listed clocks shifts or captures once. Times are in ps.",
+        *setup,
         f"scan_en tree: {len(tree[0])} enable pins, {tree[1]} buffer levels, largest fanout {tree[2]}",
         f"chains {len(chains)}",
     ]
@@ -313,7 +451,7 @@ def run(text, directions, chain_count, keep_plain):
 GOOD_DEF = """VERSION 5.8 ;
 DESIGN small ;
 UNITS DISTANCE MICRONS 1000 ;
-COMPONENTS 10 ;
+COMPONENTS 11 ;
     - buf1 BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;
     - a0 SDFHx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;
     - a1 SDFHx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;
@@ -324,6 +462,7 @@ COMPONENTS 10 ;
     - buf0 BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;
     - gate ICGx1_ASAP7_75t_L + PLACED ( 0 0 ) N ;
     - sync.stage1_q DFFHQNx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+    - u_tap.scan_mode_reg DFFASRHQNx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;
 END COMPONENTS
 PINS 7 ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL ;
@@ -399,6 +538,58 @@ def self_test(folder):
         print(f"FAIL: the bad layouts in {folder} passed the rules {', '.join(missed)}")
         return 1
     print(f"self-test: each of {len(FAULTS)} rules caught its fault in {folder}")
+    return self_test_setup(folder, Layout(GOOD_DEF, directions), chains)
+
+
+def self_test_setup(folder, layout, chains):
+    """The project's TAP and constraints give the setup, and each broken copy of them is refused."""
+    tap_path = Path(setting("TAP_RTL"))
+    sdc_paths = {"shift": Path(setting("SHIFT_SDC")), "capture": Path(setting("CAPTURE_SDC"))}
+    try:
+        lines = test_setup(layout, chains, tap_path, sdc_paths)
+    except SetupError as error:
+        print(f"FAIL: the setup of the good layout fails: {error}")
+        return 1
+    tap = read_tap(tap_path)
+    tms, tdi = load_sequence(tap["instructions"][tap["scan"]], tap["length"])
+    if f"test load tms {tms} tdi {tdi}" not in lines or len(tms) != tap["length"] + 7:
+        print(f"FAIL: the setup of the good layout has no load sequence of {tap['length'] + 7} bits")
+        return 1
+
+    # each fault as (name, file to break, pattern, replacement, layout)
+    without_register = Layout(re.sub(r"^.*u_tap\.scan_mode.*\n", "", GOOD_DEF, flags=re.M), layout.directions)
+    faults = [
+        ("unparsable code", tap_path, rf"(IR_{tap['scan']}\s*=\s*)[^;]+;", r"\g<1>4'hz8;", layout),
+        ("no scan_mode update", tap_path, r"scan_mode\s*<=\s*\(", "scan_mode <= !(", layout),
+        ("missing clock", sdc_paths["shift"], r"^create_clock -name pclk .*$", "", layout),
+        ("scan_en alike", sdc_paths["capture"], r"set_case_analysis 0 \[get_ports scan_en\]",
+         "set_case_analysis 1 [get_ports scan_en]", layout),
+        ("no scan_mode register", None, None, None, without_register),
+    ]
+    missed = []
+    for name, source, pattern, replacement, faulty_layout in faults:
+        tap_copy = tap_path
+        sdc_copies = dict(sdc_paths)
+        if source is not None:
+            text, count = re.subn(pattern, replacement, source.read_text(), count=1, flags=re.M)
+            if count != 1:
+                raise SystemExit(f"write_scan_def: self-test pattern '{pattern}' matches nothing in {source}")
+            copy = folder / f"bad_setup_{name.replace(' ', '_')}{source.suffix}"
+            copy.write_text(text)
+            if source == tap_path:
+                tap_copy = copy
+            else:
+                sdc_copies = {mode: copy if path == source else path for mode, path in sdc_paths.items()}
+        try:
+            test_setup(faulty_layout, chains, tap_copy, sdc_copies)
+        except SetupError as error:
+            print(f"caught  setup, {name}: {error}")
+            continue
+        missed.append(name)
+    if missed:
+        print(f"FAIL: the setup passed with {', '.join(missed)}")
+        return 1
+    print(f"self-test: each of {len(faults)} broken setups was refused")
     return 0
 
 
@@ -418,8 +609,14 @@ def main(arguments):
     if not layout.components:
         print(f"FAIL: {source} holds no components")
         return 1
+    try:
+        setup = test_setup(layout, chains, setting("TAP_RTL"),
+                           {"shift": setting("SHIFT_SDC"), "capture": setting("CAPTURE_SDC")})
+    except SetupError as error:
+        print(f"FAIL setup: {error}")
+        return 1
     target.parent.mkdir(parents=True, exist_ok=True)
-    target.write_text(describe(chains, source.name, enable_tree(layout)))
+    target.write_text(describe(chains, source.name, enable_tree(layout), setup))
     lockups = sum(element["kind"] == "lockup" for chain in chains for element in chain["elements"])
     print(f"scan chains: {len(chains)} of {min(lengths)} to {max(lengths)} flops, {lockups} lockup latches, written to {target}")
     for rule, text in failures:

@@ -131,15 +131,19 @@ def check_layout(path, masters, utilization_window):
 
 
 def check_chains(path):
-    """Chain count, balance and a lockup latch on the launching clock at every step between clk and pclk."""
+    """Chain count, balance, a lockup latch on the launching clock at every step between clk and pclk, and a
+    test setup that names the instruction and both modes."""
     faults = []
     declared = None
     chains = []
+    setup = set()
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if not words or words[0].startswith("#") or line.startswith("scan_en tree") or words[0] == "end":
             continue
-        if words[0] == "chains":
+        if words[0] == "test" and len(words) > 2:
+            setup.add(words[1] if words[1] not in ("mode", "clock") else f"{words[1]} {words[2]}")
+        elif words[0] == "chains":
             declared = int(words[1])
         elif words[0] == "chain":
             fields = dict(zip(words[2::2], words[3::2]))
@@ -149,6 +153,9 @@ def check_chains(path):
         else:
             faults.append(f"chains: line not understood: {line.strip()}")
     lines = []
+    missing = sorted({"instruction", "load", "scan_mode", "mode shift", "mode capture"} - setup)
+    if missing:
+        faults.append(f"setup: the scan description gives no {', '.join(missing)}")
     if declared != SCAN_CHAINS or len(chains) != SCAN_CHAINS:
         faults.append(f"chains: {len(chains)} chains described, {declared} declared, {SCAN_CHAINS} wanted")
     if not chains:
@@ -239,6 +246,12 @@ END DESIGN
 """
 
 GOOD_CHAINS = """# small chains
+test instruction SCAN code 0x8 length 4 capture 0x1
+test load tms 01100000110 tdi 00000000100
+test scan_mode register u_tap.scan_mode value 1
+test mode shift scan_en 1 pulse clk,pclk
+test mode capture scan_en 0 pulse clk,pclk
+test clock shift clk port clk period 10000 rise 0 fall 5000
 chains 16
 """ + "".join(f"""
 chain {index} scan_in scan_in[{index}] scan_out scan_out[{index}] length 2 lockups {2 if index == 0 else 0} scan_out_polarity +
@@ -264,6 +277,7 @@ CHAIN_FAULTS = {
     "balance": [("length 2 lockups 0 scan_out_polarity +\n      1 + clk  a5", "length 4 lockups 0 scan_out_polarity +\n"
                  "      1 + clk  a5 SDFHx1_ASAP7_75t_R\n      2 - clk  c5 SDFHx1_ASAP7_75t_R\n      3 + clk  d5")],
     "lockup": [("   lock + pclk lock1 DLLx1_ASAP7_75t_R\n", "")],
+    "setup": [("test mode capture scan_en 0 pulse clk,pclk\n", "")],
 }
 BENCH_FAULTS = {
     "latency": ("bench_max_fwd_latency_cycles", 7.0),

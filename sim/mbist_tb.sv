@@ -1,15 +1,8 @@
-// March C- on every macro of the netlist, run and read through the TAP
-`timescale 1ns / 1ps
+// March C- on every macro of the netlist, run and read through the TAP as the BIST description gives it
+// The fine time precision keeps the 740.7 ps clk period exact.
+`timescale 1ns / 10fs
 
 module mbist_tb;
-
-  localparam real CLK_HALF = 0.3704;
-  localparam int MACROS = 21;
-  localparam logic [3:0] IR_MBIST = 4'h9;
-  localparam logic [31:0] DR_SELECT = 32'h0000_0002;
-  localparam logic [31:0] DR_START = 32'h0000_0003;
-  localparam logic [31:0] DR_RELEASE = 32'h0000_0000;
-  localparam int POLL_IDLE = 50;
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
@@ -62,28 +55,31 @@ module mbist_tb;
     .scan_out     (scan_out)
   );
 
-  always #(CLK_HALF) clk = ~clk;
-  always #5 pclk = ~pclk;
-  always #20 tck = ~tck;
-
   `include "jtag_tasks.svh"
   `include "mbist_probe.svh"
 
-  string macro_names [MACROS] = '{
-    "window bank 0", "window bank 1", "window bank 2", "window bank 3",
-    "window bank 4", "window bank 5", "window bank 6", "window bank 7",
-    "FFT memory 0", "FFT memory 1", "coefficients", "candidates", "cell table",
-    "history bank 0", "history bank 1", "history bank 2", "history bank 3",
-    "history bank 4", "history bank 5", "history bank 6", "history bank 7"
-  };
+  always #(CLK_PERIOD / 2) clk = ~clk;
+  always #5 pclk = ~pclk;
+  always #(TCK_PERIOD / 2) tck = ~tck;
 
   int errors = 0;
   int cycle = 0;
   int start_cycle = -1;
   int done_cycle = -1;
+  realtime last_rise = 0.0;
+  realtime clock_to_output = -1.0;
+  realtime checks_from = 0.0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    last_rise = $realtime;
+  end
+
+  // time from the clk edge that sets the done register to its output
+  always @(`MBIST_DONE_PROBE) begin
+    if (`MBIST_DONE_PROBE === 1'b1 && start_cycle >= 0 && clock_to_output < 0.0) begin
+      clock_to_output = $realtime - last_rise;
+    end
   end
 
   // clk cycles from the rising tck edge that leaves Update-DR with start set to the done register
@@ -100,7 +96,7 @@ module mbist_tb;
     int polls;
 
     if (!$value$plusargs("cycle_limit=%d", limit)) begin
-      limit = 50000;
+      limit = CYCLE_LIMIT;
     end
 
     // resets of their minimum length with the clocks running
@@ -109,24 +105,25 @@ module mbist_tb;
     #50.2;
     rst_n = 1'b1;
     presetn = 1'b1;
+    checks_from = $realtime;
     repeat (20) @(posedge clk);
 
     tap_cycle(1'b1, 1'b0, unused);
     tap_cycle(1'b0, 1'b0, unused);
     tap_instruction(IR_MBIST);
-    tap_data(32, DR_SELECT, captured);
-    tap_data(32, DR_START, captured);
+    tap_data(DR_LENGTH, DR_SELECT, captured);
+    tap_data(DR_LENGTH, DR_START, captured);
     start_cycle = cycle;
 
-    // poll as the integration notes describe, until done or past the limit
+    // poll as the description gives it, until done or past the limit
     polls = 0;
     do begin
       tap_idle(POLL_IDLE);
-      tap_data(32, DR_SELECT, captured);
+      tap_data(DR_LENGTH, DR_SELECT, captured);
       polls++;
-    end while (captured[0] !== 1'b1 && cycle - start_cycle <= limit);
+    end while (captured[DONE_BIT] !== 1'b1 && cycle - start_cycle <= limit);
 
-    if (captured[0] !== 1'b1) begin
+    if (captured[DONE_BIT] !== 1'b1) begin
       errors++;
       $display("MBIST FAIL done not read after %0d clk cycles", cycle - start_cycle);
     end
@@ -136,17 +133,22 @@ module mbist_tb;
     end else if (done_cycle - start_cycle > limit) begin
       errors++;
       $display("MBIST FAIL %0d clk cycles from start to done, the limit is %0d", done_cycle - start_cycle, limit);
+    end else if (done_cycle - start_cycle != EXPECTED_CYCLES && done_cycle - start_cycle != EXPECTED_CYCLES + 1) begin
+      errors++;
+      $display("MBIST FAIL %0d clk cycles from start to done, the description expects %0d",
+               done_cycle - start_cycle, EXPECTED_CYCLES);
     end
-    if ($isunknown(captured) || captured[31:23] !== '0) begin
+    if ($isunknown(captured[DR_LENGTH-1:0]) || (captured[DR_LENGTH-1:0] >> ZERO_BIT) !== '0) begin
       errors++;
       $display("MBIST FAIL captured %h", captured);
     end
-    if (captured[1] !== (|captured[22:2])) begin
+    if (captured[FAIL_BIT] !== (|captured[MACRO_BIT +: MACROS])) begin
       errors++;
-      $display("MBIST FAIL the fail bit %b does not match the macro bits %b", captured[1], captured[22:2]);
+      $display("MBIST FAIL the fail bit %b does not match the macro bits %b", captured[FAIL_BIT],
+               captured[MACRO_BIT +: MACROS]);
     end
     for (int m = 0; m < MACROS; m++) begin
-      if (captured[m + 2] !== 1'b0) begin
+      if (captured[MACRO_BIT + m] !== 1'b0) begin
         errors++;
         $display("MBIST FAIL macro %0d (%s)", m, macro_names[m]);
       end
@@ -156,13 +158,17 @@ module mbist_tb;
       $display("MBIST FAIL %0d TAP scans without jtag_tdo_en or the IR capture value", jtag_errors);
     end
 
-    tap_data(32, DR_RELEASE, captured);
+    tap_data(DR_LENGTH, DR_RELEASE, captured);
     tap_idle(4);
 
     $display("MBIST FIGURE mbist_cycles %0d", done_cycle - start_cycle);
     $display("MBIST FIGURE mbist_cycles_to_read %0d", cycle - start_cycle);
     $display("MBIST FIGURE polls %0d", polls);
     $display("MBIST FIGURE macros %0d", MACROS);
+    $display("MBIST FIGURE expected_cycles %0d", EXPECTED_CYCLES);
+    $display("MBIST FIGURE clk_period_ns %0.4f", CLK_PERIOD);
+    $display("MBIST FIGURE clock_to_output_ns %0.3f", clock_to_output);
+    $display("MBIST FIGURE checks_from_ns %0.3f", checks_from);
     if (errors == 0) begin
       $display("MBIST PASS all %0d macros, %0d clk cycles from start to done", MACROS, done_cycle - start_cycle);
     end else begin

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
 """Netlist simulations: scan shift through every chain, reset from an unknown state, memory BIST through the TAP.
 
-Usage: netlist_sim.py scan|reset|mbist --netlist NET.v --out FOLDER [--chains CHAINS.txt] [+plusarg ...]
-       netlist_sim.py self-test scan|reset|mbist --netlist NET.v --out FOLDER [--chains CHAINS.txt]
+Usage: netlist_sim.py scan|reset|mbist --netlist NET.v --out FOLDER [--chains CHAINS.txt] [--bist BIST.txt]
+                      [--sdf DELAYS.sdf --delays min|max] [+plusarg ...]
+       netlist_sim.py self-test scan|reset|mbist|timed --netlist NET.v --out FOLDER [--chains CHAINS.txt]
+                      [--bist BIST.txt] [--sdf DELAYS.sdf --delays min|max]
 
-The simulator command comes from SIM_NETLIST_COMMAND, with {files} and {top} in it, and the kit's
-cell models from SIM_CELL_MODELS (both set in the make include of the simulator).
+The simulator command comes from SIM_NETLIST_COMMAND, with {files} and {top} in it, or with an SDF file
+from SIM_TIMED_COMMAND, which also takes {delays}, {scope}, {sdf} and {violations}. SIM_SDF_COVERAGE
+gives the patterns of the annotation counts in the simulator's log and SIM_TCHK_UNIT that of the time
+unit of its timing-check report. The kit's cell models come from SIM_CELL_MODELS. All are set in the
+make include of the simulator.
 """
 
 import argparse
@@ -21,10 +26,15 @@ SIM_DIR = Path(__file__).resolve().parent
 MODEL_DIR = SIM_DIR.parent / "rtl" / "models"
 FLAVOURS = ["R", "L", "SL"]
 
-# Every register and latch of the kit drives its output through one buffer. The run-time copies give that
-# buffer 50 ps, so that a flop behind a clock gate or a deeper clock tree, which sees its edge some
-# zero-delay steps later, still samples the old value of its neighbour, as the real hold margin ensures.
+# Every register and latch of the kit drives its output through one buffer. Without the layout's delays
+# the run-time copies give that buffer 50 ps, so that a flop behind a clock gate or a deeper clock tree,
+# which sees its edge some zero-delay steps later, still samples the old value of its neighbour, as the
+# real hold margin ensures.
 CLOCK_TO_OUTPUT_NS = 0.05
+
+# With the layout's delays, a clock edge reaches a register output through the clock tree and the
+# register, which takes far longer than the 50 ps above. A shorter figure means that the delays did not act.
+TIMED_CLOCK_TO_OUTPUT_MIN_NS = 0.1
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL)")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
@@ -59,7 +69,7 @@ def reference(name):
     return f"dut.\\{name} "
 
 
-def prepare_cells(kit_dir, out_dir, instances):
+def prepare_cells(kit_dir, out_dir, instances, timed):
     """Run-time copies of the kit's RVT models for every flavour, and empty modules for cells without pins."""
     sources = sorted(Path(kit_dir).glob("asap7sc7p5t_*_RVT_*.v"))
     if not sources:
@@ -77,7 +87,7 @@ def prepare_cells(kit_dir, out_dir, instances):
                 match = re.match(r"\s*module\s+(\w+)", line)
                 if match:
                     module = match.group(1)
-                if SEQUENTIAL.match(module) and re.match(r"\s*buf\s*\(", line):
+                if not timed and SEQUENTIAL.match(module) and re.match(r"\s*buf\s*\(", line):
                     line = line.replace("buf", f"buf #({CLOCK_TO_OUTPUT_NS})", 1)
                 lines.append(line)
             text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", "\n".join(lines) + "\n")
@@ -102,14 +112,17 @@ def prepare_cells(kit_dir, out_dir, instances):
 
 
 def read_chains(path):
-    """Chains of the scan description: scan ports, length, output polarity and the elements in order."""
+    """Chains of the scan description (scan ports, length, output polarity and the elements in order) and its test setup."""
     chains = []
     declared = None
+    setup = {"modes": {}, "clocks": {}}
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] == "chains":
+        if words[0] == "test" and len(words) >= 4:
+            read_setup_line(words[1:], setup, path, line)
+        elif words[0] == "chains":
             declared = int(words[1])
         elif words[0] == "chain":
             fields = dict(zip(words[2::2], words[3::2]))
@@ -126,6 +139,11 @@ def read_chains(path):
             raise Failure(f"{path}: line not understood: {line}")
     if declared is None or declared != len(chains) or not chains:
         raise Failure(f"{path}: {len(chains)} chains described against a count of {declared}")
+    for key in ("instruction", "load", "scan_mode"):
+        if key not in setup:
+            raise Failure(f"{path}: the test setup has no {key} line")
+    if sorted(setup["modes"]) != ["capture", "shift"]:
+        raise Failure(f"{path}: the test setup describes the modes {sorted(setup['modes'])}, not shift and capture")
     for chain in chains:
         flops = [element for element in chain["elements"] if element["flop"]]
         if [int(element["position"]) for element in flops] != list(range(1, len(flops) + 1)):
@@ -134,11 +152,39 @@ def read_chains(path):
             raise Failure(f"{path}: chain {chain['index']} lists {len(flops)} flops against a length of {chain['length']}")
         if chain["scan_in"] != f"scan_in[{chain['index']}]" or chain["scan_out"] != f"scan_out[{chain['index']}]":
             raise Failure(f"{path}: chain {chain['index']} runs from {chain['scan_in']} to {chain['scan_out']}")
-    return chains
+    return chains, setup
 
 
-def write_scan_include(chains, instances, path):
-    """The chain figures and one check of every flop and lockup latch after the load."""
+def read_setup_line(words, setup, path, line):
+    """One line of the test setup, into the setup's fields."""
+    try:
+        kind = words[0]
+        if kind == "instruction":
+            fields = dict(zip(words[2::2], words[3::2]))
+            setup["instruction"] = {"name": words[1], "code": int(fields["code"], 16),
+                                    "length": int(fields["length"]), "capture": int(fields["capture"], 16)}
+        elif kind == "load":
+            fields = dict(zip(words[1::2], words[2::2]))
+            setup["load"] = {"tms": fields["tms"], "tdi": fields["tdi"]}
+            if len(fields["tms"]) != len(fields["tdi"]) or set(fields["tms"] + fields["tdi"]) - set("01"):
+                raise ValueError("tms and tdi are not bit strings of one length")
+        elif kind == "scan_mode":
+            fields = dict(zip(words[1::2], words[2::2]))
+            setup["scan_mode"] = {"register": fields["register"], "value": int(fields["value"])}
+        elif kind == "mode":
+            fields = dict(zip(words[2::2], words[3::2]))
+            setup["modes"][words[1]] = {"scan_en": int(fields["scan_en"]), "pulse": fields["pulse"].split(",")}
+        elif kind == "clock":
+            fields = dict(zip(words[3::2], words[4::2]))
+            setup["clocks"][(words[1], words[2])] = {name: float(fields[name]) for name in ("period", "rise", "fall")}
+        else:
+            raise ValueError(f"no setup item {kind}")
+    except (KeyError, ValueError, IndexError) as error:
+        raise Failure(f"{path}: setup line not understood ({error}): {line}")
+
+
+def write_scan_include(chains, setup, instances, path):
+    """The test setup, the chain figures and one check of every flop and lockup latch after the load."""
     masters = {name: master for master, name, _ in instances}
     scan_flops = {name for master, name, _ in instances if master.startswith("SDF")}
     described = set()
@@ -154,8 +200,38 @@ def write_scan_include(chains, instances, path):
     if unchained:
         raise Failure(f"{len(unchained)} scan flops of the netlist are in no chain, {unchained[0]} first")
 
+    # the tester's setup: the instruction load, scan_mode and one waveform for the pulsed clocks
+    instruction = setup["instruction"]
+    register = setup["scan_mode"]["register"]
+    connections = next((connections for _, name, connections in instances if name == register), None)
+    if connections is None or ".QN(" not in connections:
+        raise Failure(f"the scan_mode register {register} is not in the netlist, or has no QN pin")
+    shift = setup["modes"]["shift"]
+    waveforms = {name: setup["clocks"].get(("shift", name)) for name in shift["pulse"] + ["tck"]}
+    missing = [name for name, waveform in waveforms.items() if waveform is None]
+    if missing:
+        raise Failure(f"the test setup gives no shift waveform for {', '.join(missing)}")
+    pulsed = [waveforms[name] for name in shift["pulse"]]
+    if sorted(shift["pulse"]) != ["clk", "pclk"] or any(waveform != pulsed[0] for waveform in pulsed):
+        raise Failure(f"the testbench drives clk and pclk from one waveform, the setup pulses {shift['pulse']} "
+                      f"with {pulsed}")
+    if pulsed[0]["rise"] != 0 or pulsed[0]["fall"] * 2 != pulsed[0]["period"]:
+        raise Failure(f"the testbench drives a shift clock that rises at 0 with half a period high, not {pulsed[0]}")
+    if setup["modes"]["capture"]["scan_en"] == shift["scan_en"]:
+        raise Failure("the test setup holds scan_en at one value in shift and capture")
+
     count = len(chains)
     lines = [
+        f"localparam int IR_LENGTH = {instruction['length']};",
+        f"localparam logic [IR_LENGTH-1:0] IR_CAPTURE = {instruction['length']}'h{instruction['capture']:x};",
+        f"localparam string LOAD_TMS = \"{setup['load']['tms']}\";",
+        f"localparam string LOAD_TDI = \"{setup['load']['tdi']}\";",
+        f"localparam bit SCAN_MODE_VALUE = 1'b{setup['scan_mode']['value']};",
+        f"localparam bit SCAN_EN_SHIFT = 1'b{shift['scan_en']};",
+        f"localparam real SHIFT_PERIOD = {pulsed[0]['period'] / 1000:.4f};",
+        f"localparam real TCK_PERIOD = {waveforms['tck']['period'] / 1000:.4f};",
+        f"`define SCAN_MODE_PROBE (~{reference(register)}.QN)",
+        "",
         f"localparam int CHAINS = {count};",
         f"localparam int LONGEST = {max(chain['length'] for chain in chains)};",
         f"localparam int CHAIN_LENGTH [CHAINS] = '{{{', '.join(str(chain['length']) for chain in chains)}}};",
@@ -178,8 +254,74 @@ def write_scan_include(chains, instances, path):
     return sum(len(chain["elements"]) for chain in chains)
 
 
-def write_mbist_include(instances, path):
-    """A probe on the BIST done register, for the cycle count."""
+def read_bist(path):
+    """TAP access, data register fields, clocks, macros and cycles of the BIST description."""
+    if path is None or not Path(path).is_file():
+        raise Failure(f"BIST description {path} does not exist")
+    bist = {"fields": {}, "updates": {}, "clocks": {}, "macros": [], "steps": {}}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words[0] == "instruction":
+                fields = dict(zip(words[2::2], words[3::2]))
+                bist["instruction"] = {"code": int(fields["code"], 16), "length": int(fields["length"]),
+                                       "capture": int(fields["capture"], 16)}
+            elif words[0] == "data_register":
+                bist["length"] = int(words[3])
+            elif words[0] in ("capture", "update"):
+                bits = [int(bit) for bit in words[1].strip("[]").split(":")]
+                target = bist["fields"] if words[0] == "capture" else bist["updates"]
+                target[words[3] if words[2] == "constant" else words[2]] = (min(bits), max(bits))
+                if words[2] == "constant" and words[3] != "0":
+                    raise ValueError("a constant field that is not 0")
+            elif words[0] == "clock":
+                bist["clocks"][words[1]] = float(words[5])
+            elif words[0] == "macro":
+                bist["macros"].append({"number": int(words[1]), "bit": int(words[3]), "instance": words[8]})
+            elif words[0] == "cycles":
+                fields = dict(zip(words[1::2], words[2::2]))
+                bist["cycles"] = int(fields["total"])
+                bist["limit"] = int(fields["limit"])
+            elif words[0] == "step":
+                bist["steps"][words[2]] = bist["steps"].get(words[2], []) + [words[3]]
+            elif words[0] not in ("load", "march", "backgrounds", "engine"):
+                raise ValueError("no such item")
+        except (KeyError, ValueError, IndexError) as error:
+            raise Failure(f"{path}: line not understood ({error}): {line}")
+    for key in ("instruction", "length", "cycles"):
+        if key not in bist:
+            raise Failure(f"{path}: no {key} given")
+    for key in ("done", "any_fail", "macro_fail", "0"):
+        if key not in bist["fields"]:
+            raise Failure(f"{path}: the data register captures no {key} field")
+    for key in ("start", "bist_sel"):
+        if key not in bist["updates"]:
+            raise Failure(f"{path}: the data register update has no {key} bit")
+    if [macro["number"] for macro in bist["macros"]] != list(range(len(bist["macros"]))) or not bist["macros"]:
+        raise Failure(f"{path}: the macros are not numbered from 0 in order")
+    if sorted(bist["steps"]) != ["dr", "idle", "ir", "read"] or len(bist["steps"]["dr"]) != 4:
+        raise Failure(f"{path}: the run is not an instruction, three data scans and a poll with its wait")
+    return bist
+
+
+def write_mbist_include(instances, bist, path):
+    """The TAP access of the BIST description, and a probe on the BIST done register for the cycle count."""
+    instruction = bist["instruction"]
+    if instruction["length"] != 4 or instruction["capture"] != 1:
+        raise Failure("the TAP tasks load a 4-bit instruction that captures 0b0001, the description gives "
+                      f"{instruction['length']} bits capturing {instruction['capture']:#x}")
+    if bist["length"] > 32:
+        raise Failure(f"the TAP tasks scan at most 32 bits, the data register has {bist['length']}")
+    select, start, poll, release = (int(value, 16) for value in bist["steps"]["dr"])
+    if poll != select or release != 0 or select != 1 << bist["updates"]["bist_sel"][0] \
+            or start != select | 1 << bist["updates"]["start"][0]:
+        raise Failure(f"the run's data scans {bist['steps']['dr']} do not select, start, poll and release")
+    macro_low, macro_high = bist["fields"]["macro_fail"]
+    if macro_high - macro_low + 1 != len(bist["macros"]):
+        raise Failure(f"{len(bist['macros'])} macros against {macro_high - macro_low + 1} fail bits")
+    names = ", ".join(f"\"{macro['instance']}\"" for macro in bist["macros"])
     done = [(master, name, connections) for master, name, connections in instances
             if re.fullmatch(r"u_mbist\.done(\$\S*|_reg)?", name)]
     if len(done) != 1:
@@ -191,30 +333,53 @@ def write_mbist_include(instances, path):
         probe = f"({reference(name)}.Q)"
     else:
         raise Failure(f"the done register {name} ({master}) has no Q or QN pin")
-    path.write_text(f"`define MBIST_DONE_PROBE {probe}\n")
+    lines = [
+        f"`define MBIST_DONE_PROBE {probe}",
+        f"localparam logic [3:0] IR_MBIST = 4'h{instruction['code']:x};",
+        f"localparam int DR_LENGTH = {bist['length']};",
+        f"localparam logic [31:0] DR_SELECT = 32'h{select:x};",
+        f"localparam logic [31:0] DR_START = 32'h{start:x};",
+        f"localparam logic [31:0] DR_RELEASE = 32'h{release:x};",
+        f"localparam int DONE_BIT = {bist['fields']['done'][0]};",
+        f"localparam int FAIL_BIT = {bist['fields']['any_fail'][0]};",
+        f"localparam int MACRO_BIT = {macro_low};",
+        f"localparam int ZERO_BIT = {bist['fields']['0'][0]};",
+        f"localparam int MACROS = {len(bist['macros'])};",
+        f"localparam int POLL_IDLE = {int(bist['steps']['idle'][0])};",
+        f"localparam int EXPECTED_CYCLES = {bist['cycles']};",
+        f"localparam int CYCLE_LIMIT = {bist['limit']};",
+        f"localparam real CLK_PERIOD = {bist['clocks']['clk'] / 1000:.6f};",
+        f"localparam real TCK_PERIOD = {bist['clocks']['tck'] / 1000:.6f};",
+        f"string macro_names [MACROS] = '{{{names}}};",
+    ]
+    path.write_text("\n".join(lines) + "\n")
 
 
-def run_simulation(test, netlist, out_dir, chains_path, plusargs, timeout):
-    """One simulation; returns its figures, raises Failure on any fault."""
+def run_simulation(test, netlist, out_dir, chains_path, plusargs, timeout, bist_path=None, timing=None):
+    """One simulation, with the layout's delays when timing names an SDF file and its delays (min or max).
+    Returns its figures and summary lines, raises Failure on any fault."""
     out_dir = out_dir.resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
     if not netlist.is_file():
         raise Failure(f"netlist {netlist} does not exist")
+    if timing is not None and not timing["sdf"].is_file():
+        raise Failure(f"SDF file {timing['sdf']} does not exist")
     netlist_text = netlist.read_text()
     instances = read_instances(netlist_text)
     if not re.search(r"^\s*module\s+sftd\b", netlist_text, re.M) or len(instances) < 1000:
         raise Failure(f"{netlist} holds no netlist of module sftd")
-    files = prepare_cells(setting("SIM_CELL_MODELS"), out_dir, instances)
+    files = prepare_cells(setting("SIM_CELL_MODELS"), out_dir, instances, timing is not None)
 
     include_dir = out_dir / "include"
     include_dir.mkdir(exist_ok=True)
     if test == "scan":
         if chains_path is None or not chains_path.is_file():
             raise Failure(f"scan description {chains_path} does not exist")
-        cells = write_scan_include(read_chains(chains_path), instances, include_dir / "scan_chains.svh")
+        chains, setup = read_chains(chains_path)
+        cells = write_scan_include(chains, setup, instances, include_dir / "scan_chains.svh")
         print(f"scan: {cells} flops and lockup latches to check from {chains_path}")
     elif test == "mbist":
-        write_mbist_include(instances, include_dir / "mbist_probe.svh")
+        write_mbist_include(instances, read_bist(bist_path), include_dir / "mbist_probe.svh")
 
     top = f"{test}_tb"
     file_list = out_dir / "files.f"
@@ -222,8 +387,15 @@ def run_simulation(test, netlist, out_dir, chains_path, plusargs, timeout):
     entries += [str(netlist.resolve()), str(SIM_DIR / f"{top}.sv")]
     file_list.write_text("\n".join(entries) + "\n")
 
-    template = setting("SIM_NETLIST_COMMAND")
-    command = shlex.split(template.format(files=file_list, top=top)) + list(plusargs)
+    violations = out_dir / "timing_violations.tsv"
+    if timing is None:
+        command = setting("SIM_NETLIST_COMMAND").format(files=file_list, top=top)
+    else:
+        violations.unlink(missing_ok=True)
+        command = setting("SIM_TIMED_COMMAND").format(files=file_list, top=top, scope=f"{top}.dut",
+                                                       sdf=timing["sdf"].resolve(), delays=timing["delays"],
+                                                       violations=violations)
+    command = shlex.split(command) + list(plusargs)
     log_path = out_dir / "sim.log"
     start = time.monotonic()
     try:
@@ -242,17 +414,62 @@ def run_simulation(test, netlist, out_dir, chains_path, plusargs, timeout):
     if result.returncode != 0:
         tail = "\n".join(log_text.splitlines()[-15:])
         raise Failure(f"the simulation ended with exit code {result.returncode} after {seconds:.0f} s, log in {log_path}\n{tail}")
+    figures = dict(re.findall(rf"^{word} FIGURE (\S+) (\S+)", log_text, re.M))
+    timed_lines = check_timed_run(log_text, log_path, figures, violations) if timing is not None else []
     if failures:
         raise Failure(f"{len(failures)} failures, log in {log_path}")
     passed = [line for line in log_text.splitlines() if line.startswith(f"{word} PASS")]
     if len(passed) != 1:
         raise Failure(f"no {word} PASS line in {log_path}")
-    figures = dict(re.findall(rf"^{word} FIGURE (\S+) (\S+)", log_text, re.M))
-    for line in log_text.splitlines():
-        if line.startswith(f"{word} "):
-            print(line)
-    print(f"{test}: passed in {seconds:.0f} s on {netlist}")
-    return figures
+    summary = [line for line in log_text.splitlines() if line.startswith(f"{word} ")] + timed_lines
+    for line in summary:
+        print(line)
+    delays = f" with {timing['delays']} delays of {timing['sdf']}" if timing else " without delays"
+    summary.append(f"{test}: passed in {seconds:.0f} s on {netlist}{delays}")
+    print(summary[-1])
+    return figures, summary
+
+
+def check_timed_run(log_text, log_path, figures, violations):
+    """The SDF annotated every item it holds, no timing check was violated and the delays showed."""
+    lines = []
+    patterns = [pattern for pattern in setting("SIM_SDF_COVERAGE").split(";") if pattern]
+    for pattern in patterns:
+        counts = [(int(match.group("applied")), int(match.group("total"))) for match in re.finditer(pattern, log_text)]
+        if not counts:
+            raise Failure(f"no annotation count of the form '{pattern}' in {log_path}")
+        label = pattern.split()[0]
+        for applied, total in counts:
+            if applied != total or total == 0:
+                raise Failure(f"the SDF annotated {applied} of {total} ({label}), log in {log_path}")
+        lines.append(f"sdf annotated {', '.join(f'{total} of {total}' for _, total in counts)} ({label})")
+
+    # a negative figure was never measured, and the testbench reports why
+    delay = float(figures.get("clock_to_output_ns", -1))
+    if 0 <= delay < TIMED_CLOCK_TO_OUTPUT_MIN_NS:
+        raise Failure(f"a register answers the clock after {delay:.3f} ns, so the layout's delays did not act")
+    lines.append(f"clock to register output: {delay:.3f} ns")
+    # Checks count from the end of the resets. Before it the netlist settles from its unknown start and the
+    # resets clear what a violation may have made unknown.
+    if not violations.is_file():
+        raise Failure(f"no timing-check report {violations}")
+    unit = re.search(setting("SIM_TCHK_UNIT"), log_text)
+    if not unit or "checks_from_ns" not in figures:
+        raise Failure(f"the time unit of the timing-check report or the end of the resets is not known, log in {log_path}")
+    unit_ns = int(unit.group("count")) * {"fs": 1e-6, "ps": 1e-3, "ns": 1.0}[unit.group("unit")]
+    checks_from = float(figures["checks_from_ns"])
+    rows = [row.split("\t") for row in violations.read_text().splitlines()[1:] if row.strip()]
+    try:
+        counted = [row for row in rows if int(row[0]) * unit_ns >= checks_from]
+    except (ValueError, IndexError):
+        raise Failure(f"the timing-check report {violations} is not understood")
+    for row in counted[:10]:
+        print(f"timing check: {' '.join(row)}")
+    if counted:
+        raise Failure(f"{len(counted)} timing-check violations after the resets, listed in {violations}")
+    lines.append(f"timing checks: no violation from {checks_from:g} ns, the end of the resets "
+                 f"({len(rows) - len(counted)} before it)")
+    return lines
 
 
 # bad inputs, each of which its simulation must reject
@@ -278,7 +495,7 @@ def corrupt_chains(chains_path, target):
 
 def cut_chain(netlist, chains_path, target):
     """The scan input of one flop in the middle of chain 5 is tied low in a copy of the netlist."""
-    chains = read_chains(chains_path)
+    chains, _ = read_chains(chains_path)
     flops = [element for element in chains[5]["elements"] if element["flop"]]
     name = flops[len(flops) // 2]["name"]
     text = netlist.read_text()
@@ -319,9 +536,46 @@ def plant_unknown(netlist, target):
     raise Failure(f"no register found behind fwd_valid in {netlist}")
 
 
-def self_test(test, netlist, out_dir, chains_path, timeout):
+def edit_sdf(source, target, edit):
+    """A copy of an SDF file with each line passed through edit, which returns the line to write."""
+    with open(source) as lines, open(target, "w") as copy:
+        for line in lines:
+            copy.write(edit(line))
+
+
+def timed_cases(out_dir):
+    """Broken copies of an SDF file: a cell that matches no instance, setup limits of the BIST controller's
+    registers that no clk period meets, and 10 fs for every delay and check."""
+    state = {"renamed": False, "controller": False}
+
+    def rename(line):
+        if not state["renamed"] and line.lstrip().startswith("(INSTANCE ") and line.strip() != "(INSTANCE)":
+            state["renamed"] = True
+            return line.replace("(INSTANCE ", "(INSTANCE no_such_cell_", 1)
+        return line
+
+    def tighten(line):
+        if line.lstrip().startswith("(INSTANCE"):
+            state["controller"] = line.strip().startswith("(INSTANCE u_mbist\\.")
+        if state["controller"] and line.lstrip().startswith("(SETUP "):
+            return re.sub(r"\([-\d.]*::[-\d.]*\)\)\s*$", "(700::700))\n", line)
+        return line
+
+    def no_delay(line):
+        if line.lstrip().startswith(("(IOPATH ", "(INTERCONNECT ", "(SETUP ", "(HOLD ")):
+            return re.sub(r"\([-\d.]*::[-\d.]*\)", "(0.01::0.01)", line)
+        return line
+
+    cases = [("a cell renamed", rename), ("setup limits of 700 ps in the BIST controller", tighten),
+             ("10 fs for every delay and check", no_delay)]
+    return [(name, out_dir / f"bad_case{index}.sdf", edit) for index, (name, edit) in enumerate(cases)]
+
+
+def self_test(test, netlist, out_dir, chains_path, bist_path, timeout, timing=None):
     """Every bad input must make the simulation fail."""
     out_dir.mkdir(parents=True, exist_ok=True)
+    if test == "timed":
+        return self_test_timed(netlist, out_dir, bist_path, timeout, timing)
     cases = []
     if test == "scan":
         bad_chains = out_dir / "bad_chains.txt"
@@ -338,7 +592,7 @@ def self_test(test, netlist, out_dir, chains_path, timeout):
     for index, (description, bad_netlist, bad_chains, plusargs) in enumerate(cases):
         print(f"self-test {test}: {description}")
         try:
-            run_simulation(test, bad_netlist, out_dir / f"case{index}", bad_chains, plusargs, timeout)
+            run_simulation(test, bad_netlist, out_dir / f"case{index}", bad_chains, plusargs, timeout, bist_path)
         except Failure as failure:
             print(f"caught: {str(failure).splitlines()[0]}")
             continue
@@ -348,30 +602,65 @@ def self_test(test, netlist, out_dir, chains_path, timeout):
     print(f"self-test {test}: each of {len(cases)} bad inputs failed")
 
 
+def self_test_timed(netlist, out_dir, bist_path, timeout, timing):
+    """The BIST simulation with each broken SDF file must fail the checks of a timed run."""
+    if timing is None:
+        raise Failure("the self-test of the timed runs needs an SDF file and its delays")
+    missed = []
+    cases = timed_cases(out_dir)
+    for index, (description, target, edit) in enumerate(cases):
+        print(f"self-test timed: {description}")
+        edit_sdf(timing["sdf"], target, edit)
+        try:
+            run_simulation("mbist", netlist, out_dir / f"case{index}", None, [], timeout, bist_path,
+                           {"sdf": target, "delays": timing["delays"]})
+        except Failure as failure:
+            print(f"caught: {str(failure).splitlines()[0]}")
+            continue
+        finally:
+            target.unlink()
+        missed.append(description)
+    if missed:
+        raise Failure(f"the timed simulation passed with {'; '.join(missed)}")
+    print(f"self-test timed: each of {len(cases)} broken SDF files failed")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("test", choices=["scan", "reset", "mbist", "self-test"])
-    parser.add_argument("self_test_of", nargs="?", choices=["scan", "reset", "mbist"])
+    parser.add_argument("self_test_of", nargs="?", choices=["scan", "reset", "mbist", "timed"])
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--chains", type=Path)
+    parser.add_argument("--bist", type=Path)
+    parser.add_argument("--sdf", type=Path)
+    parser.add_argument("--delays", choices=["min", "max"])
     parser.add_argument("--timeout", type=int, default=300)
     arguments, plusargs = parser.parse_known_args()
     unknown = [word for word in plusargs if not word.startswith("+")]
     if unknown:
         parser.error(f"not understood: {' '.join(unknown)}")
+    if (arguments.sdf is None) != (arguments.delays is None):
+        parser.error("--sdf and --delays go together")
+    timing = {"sdf": arguments.sdf, "delays": arguments.delays} if arguments.sdf else None
+    summary_path = arguments.out / "summary.txt"
     try:
         if arguments.test == "self-test":
             if arguments.self_test_of is None:
                 parser.error("self-test needs the name of a simulation")
-            self_test(arguments.self_test_of, arguments.netlist, arguments.out, arguments.chains, arguments.timeout)
+            self_test(arguments.self_test_of, arguments.netlist, arguments.out, arguments.chains, arguments.bist,
+                      arguments.timeout, timing)
         else:
-            figures = run_simulation(arguments.test, arguments.netlist, arguments.out, arguments.chains, plusargs,
-                                     arguments.timeout)
-            if figures:
-                (arguments.out / "figures.txt").write_text("".join(f"{key} {value}\n" for key, value in figures.items()))
+            summary_path.unlink(missing_ok=True)
+            figures, summary = run_simulation(arguments.test, arguments.netlist, arguments.out, arguments.chains,
+                                              plusargs, arguments.timeout, arguments.bist, timing)
+            (arguments.out / "figures.txt").write_text("".join(f"{key} {value}\n" for key, value in figures.items()))
+            summary_path.write_text("\n".join(summary) + "\n")
     except Failure as failure:
         print(f"FAIL {arguments.test}: {failure}")
+        if arguments.test != "self-test":
+            arguments.out.mkdir(parents=True, exist_ok=True)
+            summary_path.write_text(f"FAIL {arguments.test}: {failure}\n")
         return 1
     return 0
 

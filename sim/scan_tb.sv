@@ -1,4 +1,4 @@
-// Scan shift through every chain of the netlist at the 10 ns tester period
+// Scan shift through every chain of the netlist, set up and clocked as the scan description gives it
 `timescale 1ns / 1ps
 
 module scan_tb;
@@ -56,20 +56,34 @@ module scan_tb;
     .scan_out     (scan_out)
   );
 
-  // clk and pclk from one tester waveform
-  always #5 clk = ~clk;
-  always #5 pclk = ~pclk;
-  always #20 tck = ~tck;
-
-  `include "jtag_tasks.svh"
   `include "scan_chains.svh"
 
+  // clk and pclk from one tester waveform
+  always #(SHIFT_PERIOD / 2) clk = ~clk;
+  always #(SHIFT_PERIOD / 2) pclk = ~pclk;
+  always #(TCK_PERIOD / 2) tck = ~tck;
+
   localparam int SHIFTS = 2 * LONGEST;
-  localparam logic [3:0] IR_SCAN = 4'h8;
 
   bit pattern [CHAINS][SHIFTS];
   int errors = 0;
   int reported = 0;
+
+  // the shortest time from a rising clk edge to a change at scan_out while shifting
+  realtime last_rise = 0.0;
+  realtime clock_to_output = -1.0;
+  realtime checks_from = 0.0;
+
+  always @(posedge clk) begin
+    last_rise = $realtime;
+  end
+
+  always @(scan_out) begin
+    if (scan_en === SCAN_EN_SHIFT && last_rise > 0.0
+        && (clock_to_output < 0.0 || $realtime - last_rise < clock_to_output)) begin
+      clock_to_output = $realtime - last_rise;
+    end
+  end
 
   function automatic void report(input string text);
     errors++;
@@ -91,8 +105,21 @@ module scan_tb;
     end
   endtask
 
+  // one tck cycle of the load, with TDO and its enable as the tester reads them
+  task automatic load_step(input bit tms_value, input bit tdi_value, output logic tdo_value, output logic enabled);
+    @(negedge tck);
+    tdo_value = jtag_tdo;
+    enabled = jtag_tdo_en;
+    jtag_tms = tms_value;
+    jtag_tdi = tdi_value;
+    @(posedge tck);
+  endtask
+
   initial begin
-    logic unused;
+    logic tdo_value;
+    logic enabled;
+    logic [IR_LENGTH-1:0] captured;
+    int shifted;
     int cell_errors;
     int out_errors;
     int compared;
@@ -103,16 +130,31 @@ module scan_tb;
       end
     end
 
-    // TAP reset, then the SCAN instruction, left current in Run-Test/Idle
+    // TAP reset, then the instruction load of the description, which leaves scan_mode set in
+    // Run-Test/Idle. The bits that TDO shows while enabled are the captured instruction.
     #25;
     trst_n = 1'b1;
     rst_n = 1'b1;
     presetn = 1'b1;
-    tap_cycle(1'b1, 1'b0, unused);
-    tap_cycle(1'b0, 1'b0, unused);
-    tap_instruction(IR_SCAN);
-    if (jtag_errors != 0) begin
-      report("the TAP did not capture 0b0001 or drive jtag_tdo_en while SCAN was loaded");
+    checks_from = $realtime;
+    captured = '0;
+    shifted = 0;
+    for (int k = 0; k < LOAD_TMS.len(); k++) begin
+      load_step(LOAD_TMS[k] == "1", LOAD_TDI[k] == "1", tdo_value, enabled);
+      if (enabled === 1'b1) begin
+        if (shifted < IR_LENGTH) begin
+          captured[shifted] = tdo_value;
+        end
+        shifted++;
+      end
+    end
+    if (shifted != IR_LENGTH || captured !== IR_CAPTURE) begin
+      report($sformatf("the load shifted %0d instruction bits and captured %b, expected %0d bits of %b",
+                       shifted, captured, IR_LENGTH, IR_CAPTURE));
+    end
+    @(negedge tck);
+    if (`SCAN_MODE_PROBE !== SCAN_MODE_VALUE) begin
+      report($sformatf("scan_mode is %b after the load, expected %b", `SCAN_MODE_PROBE, SCAN_MODE_VALUE));
     end
 
     // Load, then unload while the rest of the pattern goes in. Inputs change 1 ns after the falling
@@ -122,7 +164,7 @@ module scan_tb;
     compared = 0;
     cell_errors = -1;
     @(negedge clk);
-    scan_en = 1'b1;
+    scan_en = SCAN_EN_SHIFT;
     for (int e = 0; e < SHIFTS; e++) begin
       #1;
       if (e == LONGEST) begin
@@ -132,7 +174,7 @@ module scan_tb;
       for (int c = 0; c < CHAINS; c++) begin
         scan_in[c] = pattern[c][e];
       end
-      #3;
+      #(SHIFT_PERIOD / 2 - 2);
       for (int c = 0; c < CHAINS; c++) begin
         if (e >= CHAIN_LENGTH[c]) begin
           compared++;
@@ -147,7 +189,7 @@ module scan_tb;
       @(posedge clk);
       @(negedge clk);
     end
-    scan_en = 1'b0;
+    scan_en = !SCAN_EN_SHIFT;
 
     $display("SCAN FIGURE chains %0d", CHAINS);
     $display("SCAN FIGURE longest_chain %0d", LONGEST);
@@ -155,6 +197,9 @@ module scan_tb;
     $display("SCAN FIGURE bits_compared_at_scan_out %0d", compared);
     $display("SCAN FIGURE scan_out_mismatches %0d", out_errors);
     $display("SCAN FIGURE cells_wrong_after_load %0d", cell_errors);
+    $display("SCAN FIGURE shift_period_ns %0.3f", SHIFT_PERIOD);
+    $display("SCAN FIGURE clock_to_output_ns %0.3f", clock_to_output);
+    $display("SCAN FIGURE checks_from_ns %0.3f", checks_from);
     if (errors == 0 && compared > 0 && cell_errors == 0) begin
       $display("SCAN PASS %0d chains, %0d shift edges", CHAINS, SHIFTS);
     end else begin

@@ -3,7 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: flow synth floorplan scan place cts route scan-chains place-timing check-floorplan pictures clean-flow FORCE
+.PHONY: flow synth floorplan scan place cts global-route route scan-chains place-timing check-floorplan pictures clean-flow FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -43,8 +43,8 @@ PLACE_DB = $(LAYOUT_DIR)/place.odb
 export FLOW_OUT_DIR = $(LAYOUT_DIR)
 LAYOUT_SETTINGS = DESIGN PNR_TOOL PNR_THREADS $(KIT_SETTINGS) FLOW_SDC
 
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl $(FLOW_SDC_FILES)
-FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) TAP_CELL $(sort $(filter FLOOR_%,$(.VARIABLES)))
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/power_grid.tcl flow/common.tcl $(FLOW_SDC_FILES)
+FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) TAP_CELL $(sort $(filter FLOOR_% GRID_%,$(.VARIABLES)))
 $(STAMP_DIR)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
 	@$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
 
@@ -85,13 +85,24 @@ $(CTS_DB): $(STAMP_DIR)/cts.sum
 	$(PNR_RUN) flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 || (tail -20 $(LAYOUT_DIR)/cts.log; exit 1)
 	@grep -A3 "^timing after the clock tree" $(LAYOUT_DIR)/cts.log
 
+GROUTE_DB = $(LAYOUT_DIR)/global_route.odb
+GROUTE_INPUTS = $(CTS_DB) flow/global_route.tcl flow/common.tcl flow/test_modes.tcl $(wildcard constraints/*.sdc)
+GROUTE_SETTINGS = $(CTS_SETTINGS) FLOOR_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN
+$(STAMP_DIR)/global_route.sum: $(CTS_DB) FORCE
+	@$(call stamp,$(LAYOUT_DIR)/cts.def $(filter-out $(CTS_DB),$(GROUTE_INPUTS)),$(GROUTE_SETTINGS))
+
+global-route: $(GROUTE_DB)
+$(GROUTE_DB): $(STAMP_DIR)/global_route.sum
+	$(PNR_RUN) flow/global_route.tcl > $(LAYOUT_DIR)/global_route.log 2>&1 || (tail -20 $(LAYOUT_DIR)/global_route.log; exit 1)
+	@grep -A3 "^timing after repair on global routes" $(LAYOUT_DIR)/global_route.log
+	@grep -E "GRT-9038|GRT-9011" $(LAYOUT_DIR)/global_route.log | tail -3
+
 ROUTE_DB = $(LAYOUT_DIR)/route.odb
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
-ROUTE_INPUTS = $(CTS_DB) flow/route.tcl flow/common.tcl flow/test_modes.tcl $(wildcard constraints/*.sdc)
-ROUTE_SETTINGS = $(CTS_SETTINGS) FLOOR_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN \
-  ROUTE_TIME_LIMIT ROUTE_FILL_CELLS FINAL_DIR
-$(STAMP_DIR)/route.sum: $(CTS_DB) FORCE
-	@$(call stamp,$(LAYOUT_DIR)/cts.def $(filter-out $(CTS_DB),$(ROUTE_INPUTS)),$(ROUTE_SETTINGS))
+ROUTE_INPUTS = $(GROUTE_DB) flow/route.tcl flow/common.tcl flow/test_modes.tcl $(wildcard constraints/*.sdc)
+ROUTE_SETTINGS = $(GROUTE_SETTINGS) ROUTE_TIME_LIMIT ROUTE_FILL_CELLS FINAL_DIR
+$(STAMP_DIR)/route.sum: $(GROUTE_DB) FORCE
+	@$(call stamp,$(LAYOUT_DIR)/global_route.def $(filter-out $(GROUTE_DB),$(ROUTE_INPUTS)),$(ROUTE_SETTINGS))
 
 route: $(ROUTE_DB)
 $(ROUTE_DB): $(STAMP_DIR)/route.sum
@@ -201,6 +212,27 @@ $(POWER_SOURCES): $(FLOORPLAN_DB) flow/power_sources.py
 $(FINAL_DEF): $(ROUTE_DB)
 	@test -f $@
 
+# Drop of one rail on a layout, for sizing the grid: the instance power of a sign-off power run with
+# the memories' stated power, fed at the bump points. IR_SHORT names layers taken as ideal, and
+# IR_GRID a grid script that replaces the layout's own.
+IR_DEF ?= $(FINAL_DEF)
+IR_NET ?= VDD
+IR_SHORT ?=
+IR_GRID ?=
+IR_SOURCES ?= signoff/power_sources.toml
+IR_THREADS ?= 2
+IR_MACRO_MW = $(shell python3 -c "import tomllib; print(' '.join(f'{k} {v}' for k, v in \
+  tomllib.load(open('signoff/sftd.limits.toml', 'rb'))['power']['macro_mw'].items()))")
+.PHONY: ir-study
+ir-study:
+	@test -f "$(IR_POWER)" || (echo "ir-study: IR_POWER names no instance power file"; exit 1)
+	@mkdir -p $(dir $(IR_OUT))
+	IR_DEF=$(IR_DEF) IR_NET=$(IR_NET) IR_SHORT="$(IR_SHORT)" IR_GRID=$(IR_GRID) IR_SOURCES=$(IR_SOURCES) \
+	IR_POWER=$(IR_POWER) IR_MACRO_MW="$(IR_MACRO_MW)" IR_OUT=$(IR_OUT) \
+	openroad -no_init -no_splash -threads $(IR_THREADS) -exit flow/ir_study.tcl > $(IR_OUT).log 2>&1 \
+	  || (tail -20 $(IR_OUT).log; exit 1)
+	@grep -A9 "IR report" $(IR_OUT).log | grep -E "Net|Worstcase IR|Percentage"
+
 .PHONY: check-routed
 check-routed: route-timing
 	python3 flow/check_routed.py --self-test $(BUILD_DIR)/bad_routed
@@ -228,15 +260,22 @@ include sim/sim.mk
 # placed DEF.
 SIGNOFF_CONFIG = signoff/sftd.toml
 SIGNOFF_CORES = 8
-.PHONY: test test-model test-function test-early signoff
+SIGNOFF_FUNCTION_CORES = $(SIGNOFF_CORES)
+.PHONY: test test-model test-function test-layout test-early signoff
 
-test: test-model test-function flow $(POWER_SOURCES) check-routed equiv-layout test-early
+# The RTL checks run beside the flow, six cores against the flow's eight; the flow's timing runs of
+# two threads each fill two more job slots.
+test: test-model
+	$(MAKE) --no-print-directory -j 4 test-function test-layout SIGNOFF_FUNCTION_CORES=6
+
+test-layout: flow $(POWER_SOURCES) check-routed equiv-layout
+	$(MAKE) --no-print-directory test-early
 
 test-model:
 	python3 -m pytest -q tests
 
 test-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_FUNCTION_CORES) --out build/signoff/function
 
 test-early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early

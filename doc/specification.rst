@@ -509,13 +509,18 @@ Outline
 -------
 
 The block is a rectangle of aspect 1.5:1 with the long side running west to east, starting at 63%
-utilization (cells and macros over the core area, the measure that sign-off reports). At about 80,000 cells we
-expect about 13,000 um2 of cells, and with 11,863 um2 of macros the core is::
+utilization (cells and macros over the core area, the measure that sign-off reports). The outline was set
+once, from the synthesis of the frozen RTL (commit aa5bc49), and is fixed from then on. That synthesis gave
+about 12,040 um2 of cells, each flop counted as the scan flop that replaces it, and the macros take
+11,863 um2::
 
-    area   = (13,000 + 11,863) / 0.63 = 39,500 um2
-    width  = sqrt(1.5 x 39,500) = 243 um,   height = 243 / 1.5 = 162 um
+    core area  = (12,040 + 11,863) / 0.63 = 37,940 um2
+    core width = sqrt(1.5 x 37,940) = 238.57 um = 4,418 sites of 0.054 um
+    core height = 238.57 / 1.5 = 159.03 um = 589 rows of 0.27 um
+    die        = core + 2.16 um on each side = 242.892 x 163.350 um = 39,676 um2
 
-The cell area is an estimate. The first synthesis at full size sets the real figure, and the outline follows it.
+The flow takes the die as fixed dimensions (``FLOOR_DIE_WIDTH`` and ``FLOOR_DIE_HEIGHT``), and the
+specification's limits hold the die area to at most 39,700 um2.
 
 Macro placement
 ---------------
@@ -577,18 +582,130 @@ Pins
 Power grid
 ----------
 
-Signals route on M1 to M7. The grid has M1 and M2 rails, straps on M5 to M7 over macros and logic, and M8 and
-M9 straps fed from bumps on a 50 um grid, VDD and VSS alternating in a checkerboard. The drop analysis feeds
-each rail only at its own bump sites.
+Signals route on M1 to M7, and M8 and M9 belong to the grid. The bumps sit on a 50 um grid from the die's
+south-west corner, in columns at x = 25, 75, 125, 175 and 225 um and rows at y = 25, 75 and 125 um, VDD where
+column plus row is even and VSS elsewhere. That gives 8 VDD and 7 VSS sites, each with a 16 um pad on the M9
+straps. The drop analysis feeds each rail only at its own pads, at points that tile every M9 strap of the rail
+under the pad (``flow/power_sources.py`` writes them from the layout).
+
+Budget
+~~~~~~
 
 Static drop may be 3% per rail at 1.25 times peak power. Drop scales with current, so the limit at the
-workload's peak is 3% / 1.25 = 2.4%, which is 15 mV of the 0.63 V supply at the slow corner. Peak is all four
+workload's peak is 3% / 1.25 = 2.4%. The drop is analysed at the typical corner, 0.7 V, so 2.4% is 16.8 mV. We
+size the grid for 2.0% (14 mV), which leaves margin for the final routing and power. Peak is all four
 streams searching with identification and voting active. The lanes, about 60% of the cells, switch only during
 the 192 cycles of a sweep, so a run average is about 0.40 + 0.60 x 0.546 = 0.73 of the sweep power. The power
 window therefore lies inside one sweep with the FFT and a vote running, and the workload run prints it as
 ``peak_from_ns`` and ``peak_to_ns``. The macros count 2.0 mW for each 256x64 and the 64x256, 1.5 mW for each
 128x64 and 1.2 mW for the 256x34, 36.2 mW in all.
 
+The first routed layout drew 169.5 mW at peak (run ir-1), which is 242 mA a rail, or about 30 mA for each VDD
+bump and 35 mA for each VSS bump. The memories take 116 mW of it, because the kit's views charge each macro's
+clock pin about 1.35 pJ an edge (3.6 mW at 1.35 GHz) and the memory power above comes on top. The window banks
+in the west corners are the densest load, 5.1 mW on 361 um2 each.
+
+Derivation
+~~~~~~~~~~
+
+The kit gives M7 0.40 ohm per square, and sign-off takes the same figure for M8 and M9, for which the kit has
+none. Vias cost 11.8 ohm a cut on V4 and V5, 8.2 on V6 and V7, and 6.3 on V8. The first grid had 1.6 um straps
+every 25 um on M8 and M9, 0.544 um every 10.8 um on M7 and 0.12 um every 5.4 um on M5, and each bump fed one
+strap. It dropped 7.9% on VDD and 9.0% on VSS. Taking the layers from the bumps down as ideal, one level at a
+time, splits the drop at the worst point of each rail (``flow/ir_split.py``, on the ir-1 layout and power):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Level
+     - First grid, VDD / VSS (mV)
+     - New grid, VDD / VSS (mV)
+   * - Bump to M8 (M9, V8, M8)
+     - 37.2 / 51.1
+     - 7.1 / 6.6
+   * - V7 and M7
+     - 12.9 / 7.2
+     - 0.1 / 0.1
+   * - V6 and M6
+     - 2.0 / 1.5
+     - 0.2 / 0.1
+   * - V5 and M5
+     - 1.7 / 1.7
+     - 0.4 / 0.3
+   * - V4, onto M4 (stacks and memory pins)
+     - 1.1 / 1.0
+     - 0.8 / 0.2
+   * - Stacks and rails below M4
+     - 0.0 / 0.0
+     - 0.0 / 6.3
+   * - Memory M4 pins
+     - 0.5 / 0.6
+     - 0.0 / 0.0
+   * - Total
+     - 55.4 / 63.1
+     - 8.6 / 13.6
+
+The spread from the bumps sets most of the drop. A current *I* spreading through two crossed layers, each with
+a share *c* of its area given to the rail, drops about (*I* x 0.40 / (2 pi *c*)) x ln(*r* / *a*) between a pad of
+radius *a* and a load at distance *r*. For the VSS bump nearest the north-west banks (35 mA, *a* = 9 um,
+*r* = 55 um) that is 4.0 mV / *c*. The first grid's *c* of 6.4% gives 63 mV, close to what was found. The rules
+allow straps of up to 2.0 um on M8 and M9 with 1.0 um spacing beside wide wires, so two rails sharing a layer
+get at most a third each, which still gives 12 mV. M8 and M9 therefore go near that limit, and M7 and M6 carry
+part of the spread.
+
+* M8 and M9: 1.75 um straps, VDD and VSS alternating, 5.556 um apart for each rail, which is nine to the bump
+  pitch, so every pad sits alike. The spacing is 1.03 um. A pad's centre lies halfway between a VDD and a VSS
+  strap, so the 16 um pad covers three whole straps of either rail, and all three are fed.
+* M7 may be at most 0.64 um wide, so its share comes from the pitch: 0.544 um every 2.7 um for each rail.
+* M6: 0.416 um every 5.4 um for each rail, and over the memories another 0.416 um every 2.7 um.
+* M5: 0.12 um every 2.7 um for each rail, with a via stack onto every M2 rail that it crosses, and over the
+  memories every 1.35 um onto their M4 pin stripes. Memories have no rails and block M1 to M4, so denser straps
+  over them cost no cell rows.
+* M1 and M2: the cells' 0.018 um rails on every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 18 32
+
+   * - Layer
+     - Width (um)
+     - Pitch per rail (um)
+     - Share per rail
+     - Routing tracks left (global router)
+   * - M9, M8
+     - 1.75
+     - 5.556
+     - 31.5%
+     - no signals
+   * - M7
+     - 0.544
+     - 2.7
+     - 20.1%
+     - 56% of the first grid's
+   * - M6
+     - 0.416
+     - 5.4 (2.7 over memories)
+     - 7.7% (23% over memories)
+     - 90%
+   * - M5
+     - 0.12
+     - 2.7 (1.35 over memories)
+     - 4.4% (8.9% over memories)
+     - 86%
+   * - M2, M1
+     - 0.018
+     - 0.54 (rails)
+     - 3.3%
+     - as before
+
+The vias follow the crossings: V8 arrays at a cut pitch of 0.114 um (the default arrays break the GDS wire
+rules), V6 arrays at 0.078 um (the default ones stand 34 nm apart where the rules ask for 45), and stacks from M2
+to M5 at every rail crossing. On the ir-1 layout and power the new grid drops 8.6 mV (1.23%) on VDD and
+13.6 mV (1.95%) on VSS (``make ir-study`` and ``flow/ir_split.py``), an estimate until the routed layout is
+analysed by sign-off. The worst VSS point is then no longer a memory but logic in the narrow channel between
+the south window banks and the coefficient memory, where the rails reach few M5 straps. The 7 VSS bumps carry
+more current each than the 8 VDD bumps, which is why VSS is the worse rail everywhere.
 
 Timing budgets
 ==============

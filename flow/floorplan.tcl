@@ -30,17 +30,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core outline from the starting utilization, long side west to east, on the site grid
+# The outline is fixed at RTL freeze: 63% starting utilization at 1.5:1, on the site grid.
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $env(FLOOR_UTILIZATION)}]
-set core_width [expr {sqrt($core_area * $env(FLOOR_ASPECT))}]
-set core_height [expr {$core_width / $env(FLOOR_ASPECT)}]
-set sites [expr {int(round($core_width / $site_width))}]
-set rows [expr {int(round($core_height / $row_height))}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d sites x %d rows" $cell_area $macro_area $sites $rows]
-
 set margin $env(FLOOR_CORE_MARGIN)
+set sites [expr {int(round(($env(FLOOR_DIE_WIDTH) - 2 * $margin) / $site_width))}]
+set rows [expr {int(round(($env(FLOOR_DIE_HEIGHT) - 2 * $margin) / $row_height))}]
+set core_area [expr {$sites * $site_width * $rows * $row_height}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d sites x %d rows, utilization %.1f%%" \
+  $cell_area $macro_area $sites $rows [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 align_tracks
@@ -50,6 +49,7 @@ set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
+set core_height [expr {$core_y1 - $core_y0}]
 
 # macros, found by master and instance path
 proc find_macros {master pattern} {
@@ -176,57 +176,7 @@ set_routing_layers -signal $env(FLOOR_SIGNAL_LAYERS)
 place_ports_on_edges
 
 # power grid
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -power VDD -ground VSS
-
-define_pdn_grid -name core -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 1.0
-
-# M8 and M9 pairs lie under the bump columns and rows (and halfway between), VDD and VSS side by
-# side, so that every bump of the checkerboard finds its own net under its pad.
-set bump_pitch $env(FLOOR_BUMP_PITCH)
-set die [$block getDieArea]
-set die_x0 [expr {double([$die xMin]) / $dbu}]
-set die_y0 [expr {double([$die yMin]) / $dbu}]
-set strap_width 1.6
-set strap_spacing 4.0
-set pair_half [expr {$strap_width + $strap_spacing / 2}]
-set m9_offset [expr {$die_x0 + $bump_pitch / 2 - $core_x0 - $pair_half}]
-set m8_offset [expr {$die_y0 + $bump_pitch / 2 - $core_y0 - $pair_half}]
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch [expr {$bump_pitch / 2}] -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch [expr {$bump_pitch / 2}] -offset $m9_offset
-
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-# The default V6 arrays stand 34 nm apart where the rules ask for 45.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-# The default V8 arrays break the GDS wire rules.
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-define_pdn_grid -name macros -macro -orient {R0 MY} -halo [list $halo $halo $halo $halo] -default
-add_pdn_connect -grid macros -layers {M4 M5}
-pdngen
-
-# bump sites for the drop analysis, VDD where column plus row is even
-set bumps [open $env(FLOW_OUT_DIR)/bumps.tsv w]
-puts $bumps "net\tlayer\tx_um\ty_um"
-for {set column 0} {$die_x0 + ($column + 0.5) * $bump_pitch <= double([$die xMax]) / $dbu} {incr column} {
-  for {set row 0} {$die_y0 + ($row + 0.5) * $bump_pitch <= double([$die yMax]) / $dbu} {incr row} {
-    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    set bump_x [expr {$die_x0 + ($column + 0.5) * $bump_pitch}]
-    set strap_x [expr {$bump_x + ($net eq "VDD" ? -1 : 1) * ($strap_spacing + $strap_width) / 2}]
-    puts $bumps [format "%s\tM9\t%.3f\t%.3f" $net $strap_x [expr {$die_y0 + ($row + 0.5) * $bump_pitch}]]
-  }
-}
-close $bumps
+source flow/power_grid.tcl
 
 write_checkpoint_files floorplan
 report_design_area

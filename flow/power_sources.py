@@ -2,7 +2,9 @@
 """Feed points of the static drop analysis, from the bump sites of the plan and the layout's M9 straps.
 
 Bumps sit on a 50 um grid from the die's corner, VDD where column plus row is even and VSS elsewhere. Each
-bump feeds its rail as points on the nearest M9 strap of that rail under its 16 um pad.
+bump feeds its rail as points along every M9 strap of that rail under its 16 um pad. The analysis feeds a
+point as a 1.6 um square, so a strap counts where that square fits inside both the pad and the strap, and
+its points tile the strap's length under the pad.
 """
 import argparse
 import re
@@ -10,11 +12,11 @@ import sys
 
 BUMP_PITCH_UM = 50.0
 PAD_UM = 16.0
-POINTS_PER_PAD = 5
+FEED_UM = 1.6
 
 
 def read_layout(path):
-    """The die box and the x of every M9 stripe of VDD and VSS, in um."""
+    """The die box, and the x, width and y span of every M9 stripe of VDD and VSS, in um."""
     units = None
     die = None
     stripes = {"VDD": [], "VSS": []}
@@ -35,11 +37,11 @@ def read_layout(path):
                 match = re.match(r"\s*- (\S+)", line)
                 if match:
                     net = match.group(1)
-                match = re.search(r"M9 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                match = re.search(r"M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
                 if match and net in stripes:
-                    x0, y0, x1, y1 = (int(value) for value in match.groups())
+                    width, x0, y0, x1, y1 = (int(value) for value in match.groups())
                     if x0 == x1:
-                        stripes[net].append((x0, min(y0, y1), max(y0, y1)))
+                        stripes[net].append((x0, width, min(y0, y1), max(y0, y1)))
     if units is None or die is None:
         sys.exit(f"power_sources: no units or die area in {path}")
     for net, found in stripes.items():
@@ -48,7 +50,10 @@ def read_layout(path):
     scale = 1.0 / units
     box = [value * scale for value in die]
     die_box = (min(box[0::2]), min(box[1::2]), max(box[0::2]), max(box[1::2]))
-    stripes = {net: [(x * scale, y0 * scale, y1 * scale) for x, y0, y1 in found] for net, found in stripes.items()}
+    stripes = {
+        net: [(x * scale, width * scale, y0 * scale, y1 * scale) for x, width, y0, y1 in found]
+        for net, found in stripes.items()
+    }
     return die_box, stripes
 
 
@@ -67,13 +72,20 @@ def main():
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             bump_x = x0 + (column + 0.5) * BUMP_PITCH_UM
             bump_y = y0 + (row + 0.5) * BUMP_PITCH_UM
-            x, low, high = min(stripes[net], key=lambda stripe: abs(stripe[0] - bump_x))
-            if abs(x - bump_x) > PAD_UM / 2:
+            fed = 0
+            for x, width, low, high in stripes[net]:
+                left = max(x - width / 2, bump_x - PAD_UM / 2)
+                right = min(x + width / 2, bump_x + PAD_UM / 2)
+                if right - left < FEED_UM:
+                    continue
+                points = int(PAD_UM / FEED_UM)
+                for index in range(points):
+                    y = bump_y - PAD_UM / 2 + (index + 0.5) * FEED_UM
+                    if low <= y - FEED_UM / 2 and y + FEED_UM / 2 <= high:
+                        sources[net].append(((left + right) / 2, y))
+                        fed += 1
+            if fed == 0:
                 sys.exit(f"power_sources: no {net} strap under the bump at ({bump_x:.1f}, {bump_y:.1f}) um")
-            for index in range(POINTS_PER_PAD):
-                y = bump_y - PAD_UM / 2 + index * PAD_UM / (POINTS_PER_PAD - 1)
-                if low <= y <= high:
-                    sources[net].append((x, y))
             row += 1
         column += 1
 

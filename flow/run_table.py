@@ -29,8 +29,9 @@ def layout_figures(layout, stage):
     area, utilization = last_match(r"^Design area (\S+) um\^2 (\S+)% utilization", log, f"design area in {stage}.log")
     figures = {"area_um2": area, "utilization_pct": utilization, "overflow": "", "drc": ""}
     if stage == "route":
-        figures["overflow"] = last_match(r"^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", log,
-                                         "global route congestion total in route.log")
+        global_log = (layout / "global_route.log").read_text()
+        figures["overflow"] = last_match(r"^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", global_log,
+                                         "global route congestion total in global_route.log")
         figures["drc"] = last_match(r"^router violations: (\d+)", log, "router violation count in route.log")
     return figures
 

@@ -5,3 +5,6 @@ route-4,2026-12-25,8ec7546,routing,,24783,,22.1,0,9.3,0,0,sign-off reading of sl
 route-5,2026-12-25,99087c9,routing,74952,24839,,7.4,0,8.8,0,0,RTL aa5bc49; SS setup func/mbist, hold at FF; 16 chains, 14 lockups
 signoff-1,2026-12-25,99087c9,sign-off,75141,24839,,2.0,0,8.8,0,0,whole run: all but sdc/exceptions (mended at 7fb36ed) and ir passed
 ir-1,2026-12-25,b9f8487,sign-off,74952,24839,,,,,,,static drop 7.9% VDD and 9.0% VSS at 169.5 mW against 2.4%
+grid-1,2026-12-26,04110a1,global route,75600,,,8.7,0,9.4,0,,grid v3 (M7 every 3.6 um) in place of the committed v8 grid; flow timer reading after repair on global routes
+grid-2,2026-12-26,04110a1,routing,75600,24824,,27.8,0,9.5,0,0,grid v8: M8/M9 1.75 um nine to the bump pitch, M7 every 2.7 um; sign-off timer on extracted wires
+ir-2,2026-12-26,04110a1,sign-off,75600,24824,,,,,,,static drop 1.22% VDD and 1.91% VSS at 169.3 mW on the grid-2 layout

@@ -3,7 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: flow synth floorplan scan place cts global-route route scan-chains place-timing check-floorplan pictures clean-flow FORCE
+.PHONY: flow synth floorplan scan place cts global-route route scan-chains place-timing check-floorplan pictures clean-flow handoff FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -253,6 +253,7 @@ TARGET_DEF = $(FINAL_DEF)
 SIM_CHAINS_FILE = $(FINAL_CHAINS_FILE)
 include tools/sim.mk
 include sim/sim.mk
+include flow/handoff.mk
 
 # The test command of every landing: the model's self-test, the RTL checks of the sign-off command
 # (bench and mutants), the flow at full size through routing and GDS with its floorplan, scan and
@@ -280,8 +281,15 @@ test-function:
 test-early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# Every stage, the project's own checks and simulations, then the whole sign-off run and the checks
-# that read its figures.
-signoff: flow $(POWER_SOURCES) check-routed sim sim-self-test equiv-layout equiv-self-test
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-	$(MAKE) check-targets BENCH_REPORT=build/signoff/sftd/report.json
+# Every stage, the hand-off views, the project's own checks and simulations, then the whole sign-off
+# run alone and the checks that read its figures. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_INPUTS = flow $(POWER_SOURCES) check-routed handoff bist-description sim sim-self-test equiv-layout \
+  equiv-self-test
+.PHONY: signoff-inputs
+signoff:
+	$(MAKE) --no-print-directory -j 4 signoff-inputs
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory check-targets BENCH_REPORT=build/signoff/sftd/report.json
+
+signoff-inputs: $(SIGNOFF_INPUTS)

@@ -16,6 +16,10 @@ SYNTH_RUN = $(SYNTH_TOOL) $(TOOLS_DIR)synth.tcl
 PNR_THREADS = 8
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit
 
+# grid messages of rails that lost their vias up (beside a memory or at a row's end): the floorplan
+# fails on them
+PNR_GRID_FAULTS = PDN-0195|PDN-0257
+
 # placed timing: four modes side by side at two threads each
 TIMING_THREADS = 2
 PNR_TIMING_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(TIMING_THREADS) -exit

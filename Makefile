@@ -52,6 +52,8 @@ floorplan: $(FLOORPLAN_DB)
 $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.sum
 	@mkdir -p $(LAYOUT_DIR)
 	$(PNR_RUN) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || (tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1)
+	@! grep -E "$(PNR_GRID_FAULTS)" $(LAYOUT_DIR)/floorplan.log || (echo "floorplan: the grid left rails without vias"; \
+	  rm -f $@; exit 1)
 
 SCAN_INPUTS = $(FLOORPLAN_DB) flow/scan_swap.tcl flow/common.tcl $(FLOW_SDC_FILES)
 SCAN_SETTINGS = $(LAYOUT_SETTINGS) SCAN_KEEP_PLAIN

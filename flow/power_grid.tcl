@@ -49,7 +49,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Memories draw two thirds of the power and block M1 to M4, so their M4 pin stripes take twice as
 # many M5 and M6 straps as the logic has.
-set halo $env(FLOOR_HALO)
+# The macro grid's halo is narrower than the placement halo, so that the core grid keeps its stacks on
+# the rails of the first rows beside a memory.
+set halo $env(GRID_MACRO_HALO)
 define_pdn_grid -name macros -macro -orient {R0 MY} -halo [list $halo $halo $halo $halo] -default
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_stripe -grid macros -layer M6 -width 0.416 -spacing 0.096 -pitch 2.7 -offset 0.513

@@ -158,3 +158,56 @@ specification.
        been written.
      - bench run lte_fdd: the first ``frame_ref`` comes at instant 900, so the first PSS of three cells gives no
        peak and no report, and only their second PSS is reported
+
+Power grid review
+=================
+
+The first routed layout missed the drop limit by a factor of three, so the grid was derived again from the drop
+budget (the specification's power grid section). That change to the plan had its own review, by a reviewer who
+had no part in it and worked from the requirements and the derivation. The reviewer recomputed the budget, the
+currents and the spread, checked every width, spacing and via pitch against the kit's rule deck, ran the deck on
+the grid's upper layers, counted the straps under every pad, and repeated the drop analysis on variants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Rails beside memories had no via stack. With the memory grid's halo equal to the placement halo, the
+       layout tool removed the M2 to M5 stacks of the first rail beside some memories, which left nine rail
+       segments of 24 to 46 um with no way up, for example VSS at y = 52.92 um from x = 13.3 to 37.6 um. The
+       estimate's worst VSS point (13.6 mV) lay on that rail, 6.3 mV of it in the rail.
+     - medium
+     - The memory grid's halo is 1.5 um, inside the 2.5 um placement halo, so no stack is removed. The
+       floorplan fails when the layout tool reports a rail left without vias. The estimate's worst VSS point
+       falls to 13.5 mV, now at the north-west window bank.
+     - the floorplan's grid check (fails on the earlier grid's log); the recorded sign-off run's drop analysis
+   * - R3-2
+     - The derivation gave M6 over the memories as an extra 0.416 um strap every 2.7 um (23% of the layer). The
+       built grid drops the logic's M6 straps over the memories and keeps only the memory grid's, 15.4%.
+     - low
+     - The specification states the built share. The drop figures came from the built grid and stand.
+     - the specification's power grid section
+   * - R3-3
+     - The derivation blamed VSS's larger drop on its 7 bumps carrying more current than the 8 VDD bumps. With
+       the parity swapped on the same layout, VDD becomes the worse rail at 13.2 mV and VSS falls to 8.3 mV. The
+       cause is that all four corner sites are VDD, so the north-west window bank is 56 um from its nearest VSS
+       bump and 25 um from a VDD bump. The bump origin and parity were not in the integration notes either.
+     - low
+     - The specification gives the cause, and the integration notes state the bump sites and parity that the
+       analysis assumed, with the swapped figure.
+     - the specification's power grid section; the integration notes
+   * - R3-4
+     - The derivation gave 5.1 mW for each window bank. The sign-off power run gives 5.30 to 5.37 mW (3.80 to
+       3.87 mW from the kit's view and the specification's 1.5 mW).
+     - low
+     - The specification uses 5.3 mW.
+     - the specification's power grid section
+
+The grid used for the layout of run grid-2 was built while this review went on. Its figures are in the run
+record. The recorded sign-off run uses the grid with R3-1's fix.

@@ -603,7 +603,7 @@ window therefore lies inside one sweep with the FFT and a vote running, and the 
 The first routed layout drew 169.5 mW at peak (run ir-1), which is 242 mA a rail, or about 30 mA for each VDD
 bump and 35 mA for each VSS bump. The memories take 116 mW of it, because the kit's views charge each macro's
 clock pin about 1.35 pJ an edge (3.6 mW at 1.35 GHz) and the memory power above comes on top. The window banks
-in the west corners are the densest load, 5.1 mW on 361 um2 each.
+in the west corners are the densest load, 5.3 mW on 361 um2 each.
 
 Derivation
 ~~~~~~~~~~
@@ -623,7 +623,7 @@ time, splits the drop at the worst point of each rail (``flow/ir_split.py``, on 
      - New grid, VDD / VSS (mV)
    * - Bump to M8 (M9, V8, M8)
      - 37.2 / 51.1
-     - 7.1 / 6.6
+     - 7.1 / 12.1
    * - V7 and M7
      - 12.9 / 7.2
      - 0.1 / 0.1
@@ -632,19 +632,19 @@ time, splits the drop at the worst point of each rail (``flow/ir_split.py``, on 
      - 0.2 / 0.1
    * - V5 and M5
      - 1.7 / 1.7
-     - 0.4 / 0.3
+     - 0.4 / 0.4
    * - V4, onto M4 (stacks and memory pins)
      - 1.1 / 1.0
-     - 0.8 / 0.2
+     - 0.8 / 0.8
    * - Stacks and rails below M4
      - 0.0 / 0.0
-     - 0.0 / 6.3
+     - 0.0 / 0.0
    * - Memory M4 pins
      - 0.5 / 0.6
      - 0.0 / 0.0
    * - Total
      - 55.4 / 63.1
-     - 8.6 / 13.6
+     - 8.6 / 13.5
 
 The spread from the bumps sets most of the drop. A current *I* spreading through two crossed layers, each with
 a share *c* of its area given to the rail, drops about (*I* x 0.40 / (2 pi *c*)) x ln(*r* / *a*) between a pad of
@@ -658,7 +658,8 @@ part of the spread.
   pitch, so every pad sits alike. The spacing is 1.03 um. A pad's centre lies halfway between a VDD and a VSS
   strap, so the 16 um pad covers three whole straps of either rail, and all three are fed.
 * M7 may be at most 0.64 um wide, so its share comes from the pitch: 0.544 um every 2.7 um for each rail.
-* M6: 0.416 um every 5.4 um for each rail, and over the memories another 0.416 um every 2.7 um.
+* M6: 0.416 um every 5.4 um for each rail. Over the memories the memory grid takes its place, 0.416 um every
+  2.7 um.
 * M5: 0.12 um every 2.7 um for each rail, with a via stack onto every M2 rail that it crosses, and over the
   memories every 1.35 um onto their M4 pin stripes. Memories have no rails and block M1 to M4, so denser straps
   over them cost no cell rows.
@@ -686,7 +687,7 @@ part of the spread.
    * - M6
      - 0.416
      - 5.4 (2.7 over memories)
-     - 7.7% (23% over memories)
+     - 7.7% (15.4% over memories)
      - 90%
    * - M5
      - 0.12
@@ -701,11 +702,12 @@ part of the spread.
 
 The vias follow the crossings: V8 arrays at a cut pitch of 0.114 um (the default arrays break the GDS wire
 rules), V6 arrays at 0.078 um (the default ones stand 34 nm apart where the rules ask for 45), and stacks from M2
-to M5 at every rail crossing. On the ir-1 layout and power the new grid drops 8.6 mV (1.23%) on VDD and
-13.6 mV (1.95%) on VSS (``make ir-study`` and ``flow/ir_split.py``), an estimate until the routed layout is
-analysed by sign-off. The worst VSS point is then no longer a memory but logic in the narrow channel between
-the south window banks and the coefficient memory, where the rails reach few M5 straps. The 7 VSS bumps carry
-more current each than the 8 VDD bumps, which is why VSS is the worse rail everywhere.
+to M5 at every rail crossing. The memory grid keeps a 1.5 um halo, inside the 2.5 um placement halo, so the
+rails of the first rows beside a memory keep their stacks. On the ir-1 layout and power the new grid drops
+8.6 mV (1.23%) on VDD and 13.5 mV (1.92%) on VSS (``make ir-study`` and ``flow/ir_split.py``), an estimate
+until the routed layout is analysed by sign-off. VSS is the worse rail because all four corner sites are VDD.
+The north-west window bank is 56 um from its nearest VSS bump and 25 um from a VDD bump. With the parity
+swapped, VDD would be the worse rail at 13.2 mV.
 
 Timing budgets
 ==============

@@ -131,8 +131,9 @@ module scan_tb;
     end
 
     // TAP reset, then the instruction load of the description, which leaves scan_mode set in
-    // Run-Test/Idle. The bits that TDO shows while enabled are the captured instruction.
-    #25;
+    // Run-Test/Idle. The bits that TDO shows while enabled are the captured instruction. The resets
+    // end in the low half of the clock, as a tester releases them, not on a rising edge.
+    #(2 * SHIFT_PERIOD + SHIFT_PERIOD / 4);
     trst_n = 1'b1;
     rst_n = 1'b1;
     presetn = 1'b1;

@@ -6,6 +6,68 @@ Kazanlak-SFTD sits between the front end on the west and the sync controller on 
 on the north edge and the scan ports on the south edge. These notes cover what the chip team has to get right
 around it. Ports and registers are specified in the interface specification.
 
+Outline and pins
+================
+
+The block is a rectangle of 242.892 x 163.350 um (39,676 um2), the long side west to east, with its origin at
+the south-west corner. The LEF abstract (``build/sftd/handoff/sftd.lef``) gives every pin. West and east
+pins are on M4, north and south pins on M5, each a minimum-width stub at the edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports
+     - Neighbour
+   * - West
+     - ``smp_in_valid``, ``smp_in_data``, ``frame_ref``
+     - the front end, abutting
+   * - East
+     - ``fwd_valid``, ``fwd_data``, ``rpt_valid``, ``rpt_data``, ``rpt_ready``
+     - the sync controller, across a channel
+   * - North
+     - ``clk``, ``pclk``, ``tck``, ``rst_n``, ``presetn``, ``trst_n``, APB and JTAG
+     - clock and reset sources, the APB bridge and the chip TAP
+   * - South
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - the tester's scan pins
+
+Signals use M1 to M7 inside the block, and the abstract blocks M1 to M8 over the whole outline, so the top
+level routes nothing across the block below M9.
+
+Supplies and bumps
+==================
+
+VDD and VSS are pins on the block's M9 straps, 1.75 um wide and alternating every 2.778 um. The top level
+lands bumps on a 50 um grid from the block's south-west corner, in columns at x = 25, 75, 125, 175 and 225 um
+and rows at y = 25, 75 and 125 um, with VDD where column plus row is even (the four corners are VDD) and VSS
+elsewhere, 8 VDD and 7 VSS sites. Each bump's 16 um pad must connect to all three straps of its net beneath
+it. The static drop analysis assumed exactly these sites and fed each rail only at its own pads:
+
+.. list-table:: Static drop at the workload's peak, 169.1 mW, typical corner (recorded sign-off run, commit 48b4301)
+   :header-rows: 1
+
+   * - Rail
+     - Bump sites
+     - Feed points
+     - Worst drop
+     - Where
+   * - VDD
+     - 8
+     - 240
+     - 8.5 mV (1.21%, limit 2.4%)
+     - window bank 1, (56.2, 150.4) um
+   * - VSS
+     - 7
+     - 210
+     - 13.4 mV (1.91%, limit 2.4%)
+     - window bank 0, (24.5, 150.0) um
+
+With the parity swapped on the same layout, VDD would be the worse rail at 13.2 mV (an estimate on the first
+routed layout). Other bump sites need a new analysis. The block's drop and the chip's own drop add, so the chip
+team shares the 3% at 1.25 times peak between the levels.
+
 Clocks and resets
 =================
 
@@ -16,6 +78,43 @@ Hold ``rst_n`` and ``presetn`` low for at least 64 ``clk`` periods and 6 ``pclk`
 running, which is 60 ns at nominal clocks. ``trst_n`` needs 10 ns and no ``tck``. The interface specification,
 section Resets, derives these lengths and says what each reset alone does. Note that ``rst_n`` needs ``pclk``
 as well, because it also clears the APB end of the register handshake.
+
+Clock insertion delays
+======================
+
+The port budgets count from the mean clock arrival at the port registers after the tree, which the top level
+must know to balance its own clocks against the block. From the recorded sign-off run (mode ``func``):
+
+.. list-table:: Mean clock arrival at the port registers, mode func (recorded sign-off run, commit 48b4301)
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - SS
+     - TT
+     - FF
+     - Skew at SS (limit)
+   * - ``clk``
+     - 424
+     - 253 ps
+     - 188 ps
+     - 152 ps
+     - 14.8 ps (37 ps)
+   * - ``pclk``
+     - 345
+     - 109 ps
+     - 83 ps
+     - 68 ps
+     - 3.3 ps (500 ps)
+   * - ``tck``
+     - 15
+     - 92 ps
+     - 67 ps
+     - 52 ps
+     - 0.4 ps (2 ns)
+
+The clock ports are on the north edge, and the registers beside the west and east pins see the ``clk`` tree's
+mean arrival within 15 ps at every corner.
 
 West inputs
 ===========
@@ -85,13 +184,34 @@ settings:
 
 With strobes 200 cycles apart and ``FRAME_LEN`` at 2400, a period lasts 480,000 cycles.
 
+Using the constraints and timing models at the top
+===================================================
+
+``make handoff`` writes one SDC for each mode (``build/sftd/handoff/sftd_func.sdc`` and so on). Each is
+self-contained: clocks, port delays, drivers and loads, exceptions and case analysis are written out, and the
+port delays refer to a fixed register at the clock tree's mean arrival. It reads on the final netlist with no
+unmatched object. The written reasons for each exception are only in the project's own constraints.
+
+The Liberty models ``sftd_func_slow.lib`` and ``sftd_func_fast.lib`` time the block in ``func`` at SS and FF.
+Each was written in a session that loaded only its corner, from constraints without driving cells, so the fast
+model keeps the fast clock-to-output for hold at the top. Input setup and hold are single values, reset and
+scan inputs have no hold arcs, and ``scan_en`` is held low. For test modes, time the top flat with the
+block's netlist and SPEF.
+
+The SPEF files (``sftd_slow.spef``, ``sftd_typical.spef``, ``sftd_fast.spef``) are identical, because the kit
+holds one RC model. They come from the layout tool's extraction, which read 8.6% more total capacitance than
+the extraction that sign-off runs, so models and flat timing from them are slightly pessimistic.
+
 JTAG
 ====
 
 The block's TAP launches ``jtag_tdo`` and ``jtag_tdo_en`` on the rising edge of ``tck``, so each has half the
 period outside the block. IEEE 1149.1 wants TDO to change on the falling edge at the chip pins, so the chip
 TAP retimes them to the falling edge. The block's TAP is not a boundary-scan TAP. It is reached through the
-chip TAP, and it resets asynchronously on ``trst_n``.
+chip TAP: the chip TAP passes ``tck``, ``jtag_tms``, ``jtag_tdi`` and ``trst_n`` to the block and takes ``jtag_tdo`` into
+its TDO multiplexer, gated by ``jtag_tdo_en``, while an instruction of its own selects the block. The block's TAP
+resets asynchronously on ``trst_n``. ``jtag_tdo`` is unknown after a TAP reset until the first Capture-DR, but
+``jtag_tdo_en`` is 0 until then.
 
 Memory BIST
 ===========
@@ -120,3 +240,20 @@ is 1 for shift and 0 for capture, and the ports have half the 10 ns period on ea
 registers and the first flop of every synchronizer are not on the chains. After scan, the tester leaves the
 SCAN instruction and resets the core and the APB side before functional use. In functional use ``scan_en``
 must be tied to 0.
+
+Estimates from typical-only memory views
+========================================
+
+The kit gives the fakeram macros one typical view, which serves every corner with a 10% derate on the macro
+cells. Every path into or out of a memory, the Liberty models' arcs through them, the BIST timing, and the
+power and drop figures (which add the specification's memory power to the view's clock-pin energy) are
+therefore estimates.
+
+What is not signed off
+======================
+
+At the release the sign-off command passes every check that applies to a flat block. Antenna rules do not
+apply (the kit has none), nor do flat timing across levels, a frozen database or project-specific faults. The
+figures that rest on the typical-only memory views above are estimates, and so is the drop, which depends on
+the memory power. The kit has no LVS deck of its own for ASAP7, so LVS is the sign-off command's comparison of
+the layout with the netlist.

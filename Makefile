@@ -191,7 +191,7 @@ check-floorplan: $(PLACE_DB)
 
 # small pictures of each stage
 STAGES = floorplan scan place cts route
-pictures: $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).png)
+pictures: $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).png) $(BUILD_DIR)/grid.png
 $(STAMP_DIR)/picture_%.sum: $(LAYOUT_DIR)/%.odb flow/picture.tcl FORCE
 	@$(call stamp,$(LAYOUT_DIR)/$*.def flow/picture.tcl,CELL_LEFS MACRO_LEFS TECH_LEF)
 
@@ -199,6 +199,15 @@ $(BUILD_DIR)/%.png: $(STAMP_DIR)/picture_%.sum
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/$*.def PICTURE_FILE=$@ \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/$*_picture.log 2>&1 \
 	  || (tail -20 $(LAYOUT_DIR)/$*_picture.log; exit 1)
+
+# the routed layout's power grid below M9, over the memories and cells
+$(STAMP_DIR)/picture_grid.sum: $(ROUTE_DB) flow/picture.tcl FORCE
+	@$(call stamp,$(FINAL_DEF) flow/picture.tcl,CELL_LEFS MACRO_LEFS TECH_LEF)
+
+$(BUILD_DIR)/grid.png: $(STAMP_DIR)/picture_grid.sum
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ PICTURE_GRID=1 \
+	openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/grid_picture.log 2>&1 \
+	  || (tail -20 $(LAYOUT_DIR)/grid_picture.log; exit 1)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/synth.log $(LAYOUT_DIR) $(FINAL_DIR) $(BUILD_DIR)/scan $(STAMP_DIR) \

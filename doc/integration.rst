@@ -208,10 +208,10 @@ JTAG
 The block's TAP launches ``jtag_tdo`` and ``jtag_tdo_en`` on the rising edge of ``tck``, so each has half the
 period outside the block. IEEE 1149.1 wants TDO to change on the falling edge at the chip pins, so the chip
 TAP retimes them to the falling edge. The block's TAP is not a boundary-scan TAP. It is reached through the
-chip TAP: the chip TAP passes ``tck``, ``jtag_tms``, ``jtag_tdi`` and ``trst_n`` to the block and takes ``jtag_tdo`` into
-its TDO multiplexer, gated by ``jtag_tdo_en``, while an instruction of its own selects the block. The block's TAP
-resets asynchronously on ``trst_n``. ``jtag_tdo`` is unknown after a TAP reset until the first Capture-DR, but
-``jtag_tdo_en`` is 0 until then.
+chip TAP: the chip TAP passes ``tck``, ``jtag_tms``, ``jtag_tdi`` and ``trst_n`` to the block and takes
+``jtag_tdo`` into its TDO multiplexer, gated by ``jtag_tdo_en``, while an instruction of its own selects the
+block. The block's TAP resets asynchronously on ``trst_n``. ``jtag_tdo`` is unknown after a TAP reset until the
+first Capture-DR, but ``jtag_tdo_en`` is 0 until then.
 
 Memory BIST
 ===========

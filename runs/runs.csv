@@ -8,3 +8,5 @@ ir-1,2026-12-25,b9f8487,sign-off,74952,24839,,,,,,,static drop 7.9% VDD and 9.0%
 grid-1,2026-12-26,04110a1,global route,75600,,,8.7,0,9.4,0,,grid v3 (M7 every 3.6 um) in place of the committed v8 grid; flow timer reading after repair on global routes
 grid-2,2026-12-26,04110a1,routing,75600,24824,,27.8,0,9.5,0,0,grid v8: M8/M9 1.75 um nine to the bump pitch, M7 every 2.7 um; sign-off timer on extracted wires
 ir-2,2026-12-26,04110a1,sign-off,75600,24824,,,,,,,static drop 1.22% VDD and 1.91% VSS at 169.3 mW on the grid-2 layout
+signoff-2,2026-12-26,48b4301,sign-off,75579,24815,7.9,14.7,0,9.3,0,0,whole run with --record from a fresh checkout; 28 passed, ir and record failed only on their stale pending rows; drop 1.21% VDD 1.91% VSS at 169.1 mW
+release-1,2026-12-26,4a2f71d,sign-off,75579,24815,7.9,14.7,0,9.3,0,0,make signoff with --release in the same checkout; SIGNOFF PASS, 30 checks, record 21 of 21

@@ -7,45 +7,48 @@ signals, identifies each cell from its secondary sync symbol (and for NR its PBC
 cell's frame start against the local 10 ms frame reference to 1/16 sample after a vote over 16 periods. It is
 one flat ASAP7 block at 1.35 GHz with 21 SRAM macros, scan, memory BIST and a JTAG TAP.
 
-![Placed layout](runs/place.png)
+![Power grid of the routed layout](runs/grid.png)
 
-The placed layout: window banks and the coefficient RAM in the west third, the four lane groups in the middle,
-the FFT pair and candidate RAM east of them, and the tracker's three columns of history and cell-table macros in
-the east third.
+The routed layout's power grid below M9 (M8 straps, with M7 to M5 and the rails beneath) over the 21 memories:
+window banks and the coefficient memory in the west third, the lane groups in the middle, the FFT pair and
+candidate memory east of them, and the tracker's three columns of history and cell-table memories in the east
+third. `runs/route.png` shows the signal routing.
 
-## Targets and results
+## Release 1.0
 
-The block is **not signed off**. The whole sign-off run (signoff-1) passed 26 checks. It failed the static IR drop,
-which misses by a factor of three, two constraint checks whose causes were mended during the run, and the record
-of figures, which no clean run has written yet (see the run record).
+This is release 1.0 of the block, at commit 4a2f71d. The release run (release-1: `make signoff` in a fresh
+checkout, then `signoff run --release`) gives **SIGNOFF PASS** with every target met, and nothing is listed as
+open. The figures below come from the recorded run signoff-2 of the same build (commit 48b4301), which the
+release run matched figure for figure.
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Search load, all four streams in real time | at most 55% | 54.62% | signoff-1 bench, 7fb36ed |
-| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | signoff-1 bench, 7fb36ed |
-| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles (bench); 6,919 in the final netlist's simulation | signoff-1 bench and gatesim; make sim on the route-5 netlist |
-| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | passed: worst setup +2.0 ps, hold +8.8 ps over every mode and corner | signoff-1 slack, 99087c9 layout |
-| Static IR drop at 1.25 x peak | 3% (2.4% at peak) | **7.9% VDD, 9.0% VSS** at 169.5 mW | ir-1, b9f8487 |
-| SLVT share of cells | at most 35% | 7.8% after placement | place-1, d3dbe4f |
-| 16 scan chains in placement order, within one flop, lockup latches | | 16 chains of 974 to 975, 14 lockup latches | route-5, 99087c9 |
-| Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 75,141 synthesized (74,952 without buffers and ties) | signoff-1 size, aa5bc49 RTL |
-| Utilization at the start | 63% | 64.8% after legalization | place-1, d3dbe4f |
-| Routing | no overflow, no violation, M1 to M7 | 0 overflow, 0 violations, signals on M2 to M7 | signoff-1 routing |
-| DRC, LVS | no marker beyond a stock block's, no open or short | passed | signoff-1 drc, lvs |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | signoff-1 coverage |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | signoff-1 mutants |
+| Search load, all four streams in real time | at most 55% | 54.62% | signoff-2 bench |
+| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | signoff-2 bench |
+| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | signoff-2 bench; release-1 simulations |
+| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | worst setup +14.7 ps (func at SS), worst hold +9.3 ps (FF), 90 of 90 items | signoff-2 slack |
+| Static IR drop at 1.25 x peak | 3% (2.4% at peak) | 1.21% VDD, 1.91% VSS at 169.1 mW (estimate: typical-only memory views) | signoff-2 ir |
+| SLVT share of cells | at most 35% | 7.9% | signoff-2 layout, make check-targets |
+| 16 scan chains in placement order, within one flop, lockup latches | | 16 chains of 974 to 975 flops, 14 lockup latches, shifted at SS and FF delays | signoff-2 layout, release-1 simulations |
+| Die area (outline fixed at RTL freeze) | at most 39,700 um2 | 39,676 um2, 64.9% utilization after routing | signoff-2 goals |
+| Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 75,579 synthesized | signoff-2 size |
+| Routing | no overflow, no violation, signals on M1 to M7 | 0 overflow, 0 violations, signals on M2 to M7 | signoff-2 routing |
+| DRC, LVS | no marker beyond a stock block's, no open or short | passed | signoff-2 drc, lvs |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | signoff-2 coverage |
+| Mutants | 85% of all, 70% in control logic | 90% (27 of 30), 85% (17 of 20) | signoff-2 mutants |
 
-## Status
+signoff-2 is the whole `make signoff SIGNOFF_FLAGS=--record` of a fresh checkout at 48b4301, and its figures
+stand in `runs/signoff.csv`. release-1 is `make signoff SIGNOFF_FLAGS=--release` in the same checkout at
+4a2f71d, whose changes against 48b4301 (the bench's reset release, the record, the emptied pending list and
+documents) rebuilt no layout stage. The run records are in `runs/`.
 
-RTL freeze is declared at commit aa5bc49 (the reset synchronizers' bypass as a kit cell was the last change);
-later RTL changes need a reason from a report, a review finding or a failing test, and are recorded in `runs/`.
-
-Closed: the specification, interface and review table, the reference model, the whole RTL at 32 lanes with all
-21 macros, the self-checking testbench (12 runs) with mutants and coverage, the constraints of the four modes,
-and the flow from synthesis through scan, clock trees, routing and GDS, with netlist simulations of scan shift,
-reset and BIST. Open: the static IR drop (the grid must be strengthened over the macros and lane groups), and a
-clean whole sign-off run on one build. Every open sign-off item stands in `signoff/pending` with its figure and
-cause.
+Closed: the specification, interface and review tables, the reference model, the RTL at 32 lanes with all 21
+macros (frozen at aa5bc49), the self-checking testbench with mutants and coverage, the constraints of the four
+modes, the flow from synthesis through scan, clock trees, routing and GDS with a power grid sized from the drop
+budget, netlist simulations of scan shift, reset and BIST (shift and BIST also with the layout's delays at SS
+and FF), the scan and BIST descriptions, the hand-off views and the integration notes. Open: nothing in the
+sign-off command's checks. The memory timing, power and drop rest on the kit's typical-only memory views and
+are estimates.
 
 ## Working with the repository
 
@@ -55,14 +58,18 @@ equivalence run on the team's tools; all that names them is in `tools/` (see `to
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model self-test, `signoff run --only lock,design,bench,mutants`, the flow at full size through routing and GDS with its floorplan, scan and routed checks, the equivalence of the routed netlist to the RTL, and `signoff run --early` on the placed DEF |
-| `make flow` | synthesis, floorplan, scan, placement, clock trees, routing, GDS, their checks and pictures |
-| `make signoff` | every stage from a clean checkout, the netlist simulations and their self-tests, the whole `signoff run` and the project's target checks |
+| `make test` | the test command: model self-test, `signoff run --only lock,design,bench,mutants` beside the flow at full size through routing and GDS with its floorplan, scan and routed checks, the equivalence of the routed netlist to the RTL, and `signoff run --early` on the placed DEF |
+| `make flow` | synthesis, floorplan, scan, placement, clock trees, global and detailed routing, GDS, their checks and pictures |
+| `make handoff` | the hand-off views, each read back by a tool that uses it |
+| `make signoff` | every stage from a clean checkout, the hand-off views, the netlist simulations and their self-tests, the equivalence checks, the whole `signoff run` and the project's target checks (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make ir-study` | the static drop of one rail on a layout, for sizing the grid (`flow/ir_split.py` splits it by level) |
 | `python3 tests/gen_cases.py` | writes the bench's cases into `tests/cases/` from the reference model |
 
 `build/` holds every result and is never committed. A stage is redone when the content of its inputs changes.
-The block is flat, so there is no hierarchy to time flat. The hand-off views (routed DEF and database, GDS,
-netlist, SDC by mode, scan description, netlist simulations of shift and BIST) are built under `build/sftd/`.
+The block is flat, so there is no hierarchy to time flat. The hand-off views are built under `build/sftd/`:
+the routed database, DEF and GDS (`final/`), the LEF abstract, Liberty models of `func` at SS and FF, the netlist
+with physical cells, SPEF and one self-contained SDC a mode (`handoff/`), the scan description with its test
+setup (`scan/chains_final.txt`), the BIST description (`mbist/bist.txt`) and the netlist simulations (`sim/`).
 
 ## Layout of the repository
 
@@ -73,9 +80,9 @@ netlist, SDC by mode, scan description, netlist simulations of shift and BIST) a
 | `model/` | the bit-accurate Python reference model |
 | `tests/` | the case generator, its generated cases and the model's self-test |
 | `tb/` | the top-level testbench |
-| `sim/` | netlist simulations (scan shift, reset, BIST) and the project's target checks |
+| `sim/` | netlist simulations (scan shift, reset, BIST, with and without the layout's delays) and the project's target checks |
 | `constraints/` | one SDC per mode (`func`, `shift`, `capture`, `mbist`) |
-| `flow/` | floorplan, scan, placement, clock tree, routing, GDS and check scripts, and the flow's settings |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, hand-off and check scripts, and the flow's settings |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, locked limits, drop-analysis feed points and the pending list |
-| `runs/` | the run table and a record of each run that decided something |
+| `signoff/` | sign-off configuration, locked limits and drop-analysis feed points |
+| `runs/` | the run table, the recorded sign-off figures and a record of each run that decided something |

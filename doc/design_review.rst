@@ -211,3 +211,43 @@ the grid's upper layers, counted the straps under every pad, and repeated the dr
 
 The grid used for the layout of run grid-2 was built while this review went on. Its figures are in the run
 record. The recorded sign-off run uses the grid with R3-1's fix.
+
+Findings after the freeze
+=========================
+
+Reading the RTL against the surviving mutants and the specification after the freeze gave one more finding in
+the design and one gap in the interface specification. The design finding changed the RTL, and the layout was
+built again from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - The detector checked each symbol fetch against the queue's deadline plus the symbol's offset. An NR job
+       fetches its SSS first and its first PBCH symbol only after the SSS search, about 8,600 cycles later at the real strobe rate, and
+       that symbol's offset is 0. A job that the queue started less than about 8,600 cycles before its deadline was
+       dropped at that fetch although its samples were still in the window, against this specification's
+       rule that a job started in time has 32 instants to finish its fetches. The drop also came after the
+       DMRS search had started, which then waited for a pass that never came and ignored the next NR job's
+       start, so the next NR cell of another PCI was searched with the old cell's sequences.
+     - high
+     - A fetch is late only once its first sample has been overwritten, 1024 instants after it was written.
+       A start restarts the DMRS search from any state.
+     - bench run nr_ssb: the NR job of PCI 401 waits behind two others and starts about 5,400 cycles before
+       its deadline, and an NR cell of PCI 904 follows. The earlier RTL drops the first and reports the
+       second with SSB index 1 for 2. The DMRS restart alone is shown only by a scratch build that pairs the
+       earlier fetch check with the new DMRS search, since the fixed detector no longer drops that job
+   * - V-2
+     - The interface specification set no minimum spacing for ``frame_ref``. Twelve pulses two instants apart
+       started ten periods, because a pulse that comes while an earlier one still waits for its sweep is merged
+       with it.
+     - low
+     - The interface specification asks for pulses at least 1,024 ``clk`` cycles apart, far below the 10 ms
+       frame of the real signal.
+     - bench run apb_coef (pulses four instants apart)

@@ -184,6 +184,16 @@ settings:
 
 With strobes 200 cycles apart and ``FRAME_LEN`` at 2400, a period lasts 480,000 cycles.
 
+Faster strobes also shorten the time that a started job has for its fetches. Below 280 cycles a strobe, an NR
+job that starts in the last cycles before its deadline can be dropped at its first PBCH fetch and counted in
+``CNT_DROP`` (the specification, section Candidates and deadlines). ``frame_ref`` pulses must be at least
+1,024 cycles apart to start a period each.
+
+A simulation of the RTL that starts every register at a random value (Verilator's ``+verilator+rand+reset+2``)
+stops at time 0 on a protocol assertion of the correlator, whose guard is the synchronized reset and is itself
+random in that cycle. The assertions are for simulation only, and the project's bench starts registers with
+``--x-initial unique`` instead. Sign-off's gate-level runs from random starts have no such assertions.
+
 Using the constraints and timing models at the top
 ===================================================
 

@@ -136,7 +136,9 @@ Frame reference
 
 ``frame_ref`` may come at any cycle. Ingest takes the last strobe before it (a strobe in the same cycle counts,
 with phase 0) and the number of cycles since that strobe, and a period starts. A pulse that comes before the
-first strobe after a core reset is ignored. Pulses must come at most 45,055 instants apart. The first latched
+first strobe after a core reset is ignored. Pulses must come at most 45,055 instants apart, and at least
+1,024 ``clk`` cycles apart to start a period each. A period start sweeps the tracker's rows for about 520
+cycles, and a pulse that comes while an earlier one still waits for its sweep starts no period of its own. The first latched
 pulse after reset sets ``STATUS.ref_seen``, and no peak is issued before it.
 
 Reports

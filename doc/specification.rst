@@ -204,7 +204,13 @@ sample is lost 1024 instants after it was written.
 
 For TDD and NR the deadline keeps 32 instants (about 11,000 cycles) before the first fetched sample is lost,
 so the job has time to finish its fetches. A candidate whose deadline has passed, or whose first sample lies
-before the first instant written after reset, is dropped and counted. The TDD deadline is ``F/2 + 168``
+before the first instant written after reset, is dropped and counted. The detector also drops a job whose
+fetch ends after the fetched symbol's first sample has been overwritten (1024 instants after it was written).
+At the real strobe rate that never happens to a job started before its deadline. The first PBCH fetch of an NR
+job ends about 8,600 cycles after the job starts (13,800 with strobes 200 cycles apart, because the fetch
+reads only in the cycles that the sweeps leave free). With strobes less than 280 cycles apart a job started in
+the last cycles before its deadline can therefore be dropped there. A dropped job leaves no state behind, and the
+next job restarts the DMRS search. The TDD deadline is ``F/2 + 168``
 instants after the PSS start, which stays below the 20,480 instants that frame offset arithmetic allows as long
 as ``F`` is at most 40,000.
 
@@ -522,7 +528,8 @@ about 12,040 um2 of cells, each flop counted as the scan flop that replaces it, 
     die        = core + 2.16 um on each side = 242.892 x 163.350 um = 39,676 um2
 
 The flow takes the die as fixed dimensions (``FLOOR_DIE_WIDTH`` and ``FLOOR_DIE_HEIGHT``), and the
-specification's limits hold the die area to at most 39,700 um2.
+specification's limits hold the die area to at most 39,700 um2. The RTL changed once after the freeze, for the
+late-fetch finding V-1 of the design review, which took 478 cells off the synthesis, and the outline stayed.
 
 Macro placement
 ---------------

@@ -391,7 +391,6 @@ module sftd
     .job_mag        (job_mag),
     .job_class      (job_class),
     .job_start      (job_start),
-    .job_deadline   (job_deadline),
     .cur_index      (cur_index),
     .fetch_rd_req   (fetch_rd_req),
     .fetch_rd_index (fetch_rd_index),

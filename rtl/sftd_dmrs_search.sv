@@ -64,62 +64,65 @@ module sftd_dmrs_search (
     end else begin
       pass_done <= 1'b0;
       best_clear <= 1'b0;
-      case (state_q)
-        DMRS_IDLE: begin
-          if (start) begin
-            state_q <= DMRS_WARM;
-            warm_q <= 10'd799;
-            best_clear <= 1'b1;
+      // A job dropped by a late fetch leaves the search waiting for its next pass, so a start restarts it
+      // from any state.
+      if (start) begin
+        state_q <= DMRS_WARM;
+        warm_q <= 10'd799;
+        best_clear <= 1'b1;
+      end else begin
+        case (state_q)
+          DMRS_IDLE: begin
           end
-        end
-        DMRS_WARM: begin
-          warm_q <= warm_q - 10'd1;
-          if (warm_q == 10'd0) begin
-            state_q <= DMRS_READY;
-          end
-        end
-        DMRS_READY: begin
-          if (pass_start) begin
-            state_q <= DMRS_RUN;
-            symbol_q <= pass_symbol;
-            element_q <= 6'd0;
-            subcarrier_q <= {6'd0, pci[1:0]};
-          end
-        end
-        DMRS_RUN: begin
-          element_q <= element_q + 6'd1;
-          // symbol 2 skips the SSS between SSB subcarriers 47 and 192
-          if ((symbol_q == 2'd2) & (element_q == 6'd11)) begin
-            subcarrier_q <= subcarrier_q + 8'd148;
-          end else begin
-            subcarrier_q <= subcarrier_q + 8'd4;
-          end
-          if (element_end) begin
-            if (symbol_q == 2'd3) begin
-              state_q <= DMRS_EVAL;
-            end else begin
-              state_q <= DMRS_DRAIN;
-              drain_q <= 3'd4;
+          DMRS_WARM: begin
+            warm_q <= warm_q - 10'd1;
+            if (warm_q == 10'd0) begin
+              state_q <= DMRS_READY;
             end
           end
-        end
-        DMRS_DRAIN: begin
-          drain_q <= drain_q - 3'd1;
-          if (drain_q == 3'd0) begin
-            state_q <= DMRS_READY;
-            pass_done <= 1'b1;
+          DMRS_READY: begin
+            if (pass_start) begin
+              state_q <= DMRS_RUN;
+              symbol_q <= pass_symbol;
+              element_q <= 6'd0;
+              subcarrier_q <= {6'd0, pci[1:0]};
+            end
           end
-        end
-        DMRS_EVAL: begin
-          if (eval_done) begin
+          DMRS_RUN: begin
+            element_q <= element_q + 6'd1;
+            // symbol 2 skips the SSS between SSB subcarriers 47 and 192
+            if ((symbol_q == 2'd2) & (element_q == 6'd11)) begin
+              subcarrier_q <= subcarrier_q + 8'd148;
+            end else begin
+              subcarrier_q <= subcarrier_q + 8'd4;
+            end
+            if (element_end) begin
+              if (symbol_q == 2'd3) begin
+                state_q <= DMRS_EVAL;
+              end else begin
+                state_q <= DMRS_DRAIN;
+                drain_q <= 3'd4;
+              end
+            end
+          end
+          DMRS_DRAIN: begin
+            drain_q <= drain_q - 3'd1;
+            if (drain_q == 3'd0) begin
+              state_q <= DMRS_READY;
+              pass_done <= 1'b1;
+            end
+          end
+          DMRS_EVAL: begin
+            if (eval_done) begin
+              state_q <= DMRS_IDLE;
+              pass_done <= 1'b1;
+            end
+          end
+          default: begin
             state_q <= DMRS_IDLE;
-            pass_done <= 1'b1;
           end
-        end
-        default: begin
-          state_q <= DMRS_IDLE;
-        end
-      endcase
+        endcase
+      end
     end
   end
 
@@ -134,7 +137,7 @@ module sftd_dmrs_search (
   assign column = pci[9:2] + 8'd1;
 
   always_ff @(posedge clk) begin
-    if ((state_q == DMRS_IDLE) & start) begin
+    if (start) begin
       x1 <= 31'd1;
       for (int h = 0; h < 8; h++) begin
         x2[h] <= {9'd0, 11'(column) * 11'(h + 1), 5'(h + 1), 4'd0, pci[1:0]};

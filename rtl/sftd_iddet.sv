@@ -18,7 +18,6 @@ module sftd_iddet
   input  logic [8:0]   job_mag,
   input  logic [1:0]   job_class,
   input  logic [15:0]  job_start,
-  input  logic [15:0]  job_deadline,
   input  logic [15:0]  cur_index,
 
   output logic         fetch_rd_req,
@@ -54,7 +53,6 @@ module sftd_iddet
   logic [8:0]  mag_q;
   logic [1:0]  class_q;
   logic [15:0] start_q;
-  logic [15:0] deadline_q;
   logic        job_nr;
   logic [1:0]  nid2;
   logic [9:0]  result_pci;
@@ -92,7 +90,6 @@ module sftd_iddet
       mag_q <= job_mag;
       class_q <= job_class;
       start_q <= job_start;
-      deadline_q <= job_deadline;
       job_nr <= job_class == CLASS_NR;
       nid2 <= (job_class == CLASS_NR) ? 2'(job_pss - 3'd3) : job_pss[1:0];
     end
@@ -166,10 +163,12 @@ module sftd_iddet
     endcase
   end
 
-  // the fetch starts a cycle after it is asked for, with its instants registered
+  // The fetch starts a cycle after it is asked for, with its instants registered. A symbol is late only once
+  // its first sample has been overwritten, 1024 instants after it was written. The queue's deadline keeps
+  // 32 instants more for NR and TDD, which the PBCH fetch after the SSS search needs.
   always_ff @(posedge datapath_clk) begin
     fetch_first <= start_q + fetch_offset;
-    fetch_deadline <= deadline_q + fetch_offset;
+    fetch_deadline <= start_q + fetch_offset + 16'd1024;
   end
 
   always_ff @(posedge datapath_clk) begin

@@ -56,6 +56,8 @@ class Case:
     preload: list = field(default_factory=list)
     preload_from: object = None
     threshold_at_weakest: bool = False
+    ref_burst: int = 1
+    wide_gaps: tuple = ()
 
 
 # OFDM synthesis
@@ -179,15 +181,21 @@ def synthesize(case, rng):
 def make_gaps(case, rng):
     if case.gaps == "workload":
         index = np.arange(case.instants)
-        return list(351 + ((index + 1) * 9 // 16 - index * 9 // 16))
-    if case.gaps == "jitter":
-        return list(rng.integers(200, 208, case.instants))
-    return [200] * case.instants
+        gaps = list(351 + ((index + 1) * 9 // 16 - index * 9 // 16))
+    elif case.gaps == "jitter":
+        gaps = list(rng.integers(200, 208, case.instants))
+    else:
+        gaps = [200] * case.instants
+    for first, last, gap in case.wide_gaps:
+        gaps[first:last + 1] = [gap] * (last + 1 - first)
+    return gaps
 
 
 def make_refs(case):
-    refs = []
-    instant = case.first_ref
+    # A sweep of the table takes 512 cycles, and a pulse that comes while one is still pending is merged
+    # with it, so the pulses of a burst come four instants apart.
+    refs = [(case.first_ref + 4 * k, case.ref_phase) for k in range(case.ref_burst)]
+    instant = refs[-1][0] + case.frame_len
     while instant < case.instants:
         refs.append((instant, case.ref_phase))
         instant += case.frame_len
@@ -415,14 +423,22 @@ def plans():
                lte_cell(frame, 2, "fdd", 3 * 33 + 1, 430.375, 1, 65, 0.7),
                lte_cell(frame, 3, "tdd", 3 * 160 + 1, 700.9375, 0, 80, 2.9)]))
 
+    # NR 751, 240 and 401 come within 55 instants, so the job of 401 waits for the other two and starts about
+    # 5,400 cycles before its deadline. Its first PBCH fetch then ends after the deadline, and the wide gaps
+    # from there let it end before instant 4007 overwrites the PBCH.
     cases.append(Case(
-        "nr_ssb", seed=13, instants=2920, frame_len=frame, first_ref=300, ref_phase=0,
-        cells=[nr_cell(frame, 0, 3 * 45 + 0, 330.0, 0, 0, 50, 0.4),
-               nr_cell(frame, 1, 3 * 111 + 1, 630.3125, 2, 1, 45, -1.9),
-               nr_cell(frame, 2, 3 * 300 + 2, 930.6875, 3, 0, 55, 2.6),
-               nr_cell(frame, 3, 3 * 7 + 1, 1230.5, 1, 1, 48, -0.3),
-               nr_cell(frame, 0, 3 * 200 + 0, 1530.25, 2, 0, 50, 1.1, sss="random"),
-               nr_cell(frame, 2, 3 * 17 + 2, 1830.75, 1, 1, 50, -2.0, pbch="none")]))
+        "nr_ssb", seed=13, instants=4035, frame_len=frame, first_ref=300, ref_phase=0,
+        cells=[nr_cell(frame, 0, 3 * 45 + 0, 330.0, 0, 0, 50, 0.4, every_other_frame=True),
+               nr_cell(frame, 1, 3 * 111 + 1, 630.3125, 2, 1, 45, -1.9, every_other_frame=True),
+               nr_cell(frame, 2, 3 * 300 + 2, 930.6875, 3, 0, 55, 2.6, every_other_frame=True),
+               nr_cell(frame, 3, 3 * 7 + 1, 1230.5, 1, 1, 48, -0.3, every_other_frame=True),
+               nr_cell(frame, 0, 3 * 200 + 0, 1530.25, 2, 0, 50, 1.1, every_other_frame=True, sss="random"),
+               nr_cell(frame, 2, 3 * 17 + 2, 1830.75, 1, 1, 50, -2.0, every_other_frame=True, pbch="none"),
+               nr_cell(frame, 1, 3 * 250 + 1, 2655.0, 1, 0, 50, 0.9, every_other_frame=True),
+               nr_cell(frame, 3, 3 * 80 + 0, 2680.375, 3, 1, 50, -1.2, every_other_frame=True),
+               nr_cell(frame, 0, 3 * 133 + 2, 2709.125, 0, 1, 50, 2.2, every_other_frame=True),
+               nr_cell(frame, 2, 3 * 301 + 1, 2950.5, 2, 0, 50, -0.5, every_other_frame=True)],
+        wide_gaps=((3963, 4015, 500),)))
 
     cases.append(Case(
         "two_streams", seed=14, instants=1500, frame_len=frame, first_ref=300, ref_phase=199,
@@ -440,11 +456,12 @@ def plans():
         preload_from=alias_vote_preload))
 
     cases.append(Case(
-        "apb_coef", seed=16, instants=1960, frame_len=frame, first_ref=300, ref_phase=31,
+        "apb_coef", seed=16, instants=1960, frame_len=frame, first_ref=300, ref_phase=31, ref_burst=12,
         gaps="jitter",
         cells=[lte_cell(frame, 0, "fdd", 3 * 3 + 0, 320.6875, 1, 66, -0.4),
                lte_cell(frame, 1, "fdd", 3 * 140 + 1, 400.0625, 0, 72, 2.2),
-               lte_cell(frame, 2, "fdd", 3 * 99 + 2, 480.5, 1, 64, 1.1)]))
+               nr_cell(frame, 2, 3 * 99 + 2, 850.5, 3, 1, 52, 1.1)],
+        preload_from=apb_coef_preload))
 
     cases.append(Case(
         "workload", seed=17, instants=1450, frame_len=frame, first_ref=280, ref_phase=176,
@@ -517,6 +534,20 @@ def alias_vote_preload(case, first_pass):
               8: 0, 7: -8, 6: -4, 5: 8, 4: -tolerance}
     writes += [(CELL_TABLE, 2, cell_word(measured[2].key))]
     writes += history_writes(2, [(around[s] % modulus, 80 + s) if s in around else None for s in range(16)])
+    return writes
+
+
+def apb_coef_preload(case, first_pass):
+    """A row for the FDD cell on stream 1 with one measurement in slot 13, at the cell's own offset.
+
+    The twelve period starts of the burst clear slots 1 to 12 but not this one, so both measurements of the
+    cell in period 12 count it. Slot 13 shares history bank 6 with slot 12, and each of them writes it back.
+    """
+    measured = {c.peak.stream: c.measurement for c in first_pass.candidates if c.measurement}
+    cell = measured[1]
+    row = 3
+    writes = [(CELL_TABLE, row, cell_word(cell.key))]
+    writes += history_writes(row, [(cell.offset, cell.quality) if s == 13 else None for s in range(16)])
     return writes
 
 

@@ -1,6 +1,7 @@
 """Known values of the reference model, and the planted cells found again."""
 
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -14,7 +15,7 @@ import gen_cases  # noqa: E402
 from sftd_model import casefiles, sequences  # noqa: E402
 from sftd_model import datapath as dp  # noqa: E402
 from sftd_model.fft import fft256  # noqa: E402
-from sftd_model.run import run  # noqa: E402
+from sftd_model.run import ModelError, run  # noqa: E402
 
 CASES = sorted(p for p in (TESTS / "cases").iterdir() if (p / "expect.hex").exists())
 
@@ -100,6 +101,13 @@ def test_planted_cells_found(tmp_path):
                 for r in result.reports}
     planted = {(c.stream, int(c.kind == "nr"), c.pci) for c in case.cells}
     assert reported == planted
+
+
+def test_late_pbch_fetch_depends_on_the_schedule(tmp_path):
+    # without its wide gaps the last-started job of nr_ssb may end its first PBCH fetch too late
+    case = next(c for c in gen_cases.plans() if c.name == "nr_ssb")
+    with pytest.raises(ModelError, match="symbol at 2983 after instant 4007 overwrites it"):
+        gen_cases.build(replace(case, wide_gaps=()), tmp_path, verbose=False)
 
 
 @pytest.mark.parametrize("case_dir", CASES, ids=[p.name for p in CASES])

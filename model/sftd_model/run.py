@@ -11,10 +11,20 @@ from .iddet import dmrs_search, lte_sss_search, nr_sss_search
 from .registers import apply_setup
 from .tracker import Measurement, field_mask
 
-# The datapath is bit-exact, the schedule is not modelled cycle by cycle. Each measurement gets a window
-# between an instant ID detector and one that takes JOB_CYCLES per job, and a report field that can
-# differ inside that window (row, votes, period, quality) is masked.
+# The datapath is bit-exact, the schedule is not modelled cycle by cycle. The queue is served once by an ID
+# detector with no delay and once by one whose jobs take SLOW_JOB_CYCLES, a little above the longest jobs
+# measured on the RTL with strobes 200 cycles apart (7,961 cycles for LTE and 23,409 for NR). Each
+# measurement then gets a window that reaches a job of JOB_CYCLES started at its deadline, and a report
+# field that can differ inside that window (row, votes, period, quality) is masked.
 JOB_CYCLES = {dp.CLASS_FDD: 30000, dp.CLASS_TDD: 30000, dp.CLASS_NR: 60000}
+SLOW_JOB_CYCLES = {dp.CLASS_FDD: 8500, dp.CLASS_TDD: 8500, dp.CLASS_NR: 24000}
+
+# Cycles from the start of a job to the end of each of its fetches with strobes 200 cycles apart, with the
+# symbol fetched (an index into Candidate.starts). An NR job fetches the SSS and then PBCH, SSS and PBCH
+# again for the DMRS. Wider gaps give the reads more free cycles and end the fetches sooner.
+FETCH_END_CYCLES = {dp.CLASS_FDD: ((0, 3400),), dp.CLASS_TDD: ((0, 3400),),
+                    dp.CLASS_NR: ((1, 3400), (0, 14000), (1, 18200), (2, 22400))}
+WINDOW_DEPTH = 1024
 PEAK_LATENCY = 250
 TRACKER_LATENCY = 1500
 PERIOD_GUARD = 600
@@ -156,7 +166,7 @@ def schedule(candidates, cycles, job_cycles, key):
             job = min(ready, key=lambda c: (c.deadline, class_rank[c.cls]))
             queue[job.cls].pop(0)
             finish = time + job_cycles[job.cls]
-            job.outcome[key] = ("served", finish)
+            job.outcome[key] = ("served", finish, time)
             time = finish
             continue
 
@@ -169,6 +179,19 @@ def schedule(candidates, cycles, job_cycles, key):
     for entries in queue.values():
         for waiting in entries:
             waiting.outcome[key] = ("waiting", None)
+
+
+def check_fetches(candidate, cycles):
+    """The detector drops a job whose fetch ends once the first sample of the fetched symbol has been
+    overwritten. A job that the slow schedule starts so late that a fetch may end after that depends on the
+    schedule, even though it started before its deadline."""
+    latest_start = candidate.outcome["slow"][2]
+    for symbol, end in FETCH_END_CYCLES[candidate.cls]:
+        overwritten = candidate.starts[symbol] + WINDOW_DEPTH
+        if overwritten < len(cycles) and latest_start + end >= cycles[overwritten]:
+            raise ModelError(f"candidate at {candidate.peak.n} stream {candidate.peak.stream} may end the "
+                             f"fetch of the symbol at {candidate.starts[symbol]} after instant {overwritten} "
+                             f"overwrites it")
 
 
 def identify(x8, candidate, frame_len):
@@ -223,7 +246,7 @@ def run(setup_writes, samples, gaps, refs):
 
     fast = {cls: 0 for cls in JOB_CYCLES}
     schedule(candidates, cycles, fast, "fast")
-    schedule(candidates, cycles, JOB_CYCLES, "slow")
+    schedule(candidates, cycles, SLOW_JOB_CYCLES, "slow")
 
     served = []
     for candidate in candidates:
@@ -235,6 +258,9 @@ def run(setup_writes, samples, gaps, refs):
         elif len(kinds) > 1:
             raise ModelError(f"candidate at {candidate.peak.n} stream {candidate.peak.stream} "
                              f"is {candidate.outcome}")
+
+    for candidate in served:
+        check_fetches(candidate, cycles)
 
     slowest = max(JOB_CYCLES.values())
     for candidate in served:

@@ -45,7 +45,7 @@ and rows at y = 25, 75 and 125 um, with VDD where column plus row is even (the f
 elsewhere, 8 VDD and 7 VSS sites. Each bump's 16 um pad must connect to all three straps of its net beneath
 it. The static drop analysis assumed exactly these sites and fed each rail only at its own pads:
 
-.. list-table:: Static drop at the workload's peak, 169.1 mW, typical corner (recorded sign-off run, commit 48b4301)
+.. list-table:: Static drop at the workload's peak, 170.1 mW, typical corner (recorded sign-off run signoff-3, commit 67ce722)
    :header-rows: 1
 
    * - Rail
@@ -56,12 +56,12 @@ it. The static drop analysis assumed exactly these sites and fed each rail only 
    * - VDD
      - 8
      - 240
-     - 8.5 mV (1.21%, limit 2.4%)
+     - 8.9 mV (1.27%, limit 2.4%)
      - window bank 1, (56.2, 150.4) um
    * - VSS
      - 7
      - 210
-     - 13.4 mV (1.91%, limit 2.4%)
+     - 13.5 mV (1.94%, limit 2.4%)
      - window bank 0, (24.5, 150.0) um
 
 With the parity swapped on the same layout, VDD would be the worse rail at 13.2 mV (an estimate on the first
@@ -85,7 +85,7 @@ Clock insertion delays
 The port budgets count from the mean clock arrival at the port registers after the tree, which the top level
 must know to balance its own clocks against the block. From the recorded sign-off run (mode ``func``):
 
-.. list-table:: Mean clock arrival at the port registers, mode func (recorded sign-off run, commit 48b4301)
+.. list-table:: Mean clock arrival at the port registers, mode func (recorded sign-off run signoff-3, commit 67ce722)
    :header-rows: 1
 
    * - Clock
@@ -96,25 +96,25 @@ must know to balance its own clocks against the block. From the recorded sign-of
      - Skew at SS (limit)
    * - ``clk``
      - 424
-     - 253 ps
-     - 188 ps
-     - 152 ps
-     - 14.8 ps (37 ps)
+     - 247 ps
+     - 184 ps
+     - 149 ps
+     - 9.9 ps (37 ps)
    * - ``pclk``
      - 345
-     - 109 ps
-     - 83 ps
-     - 68 ps
-     - 3.3 ps (500 ps)
+     - 114 ps
+     - 86 ps
+     - 71 ps
+     - 3.9 ps (500 ps)
    * - ``tck``
      - 15
-     - 92 ps
-     - 67 ps
-     - 52 ps
-     - 0.4 ps (2 ns)
+     - 89 ps
+     - 64 ps
+     - 50 ps
+     - 0.5 ps (2 ns)
 
 The clock ports are on the north edge, and the registers beside the west and east pins see the ``clk`` tree's
-mean arrival within 15 ps at every corner.
+mean arrival within 10 ps at every corner.
 
 West inputs
 ===========

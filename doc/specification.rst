@@ -487,8 +487,8 @@ group's gate at the root of its own region, so a closed group stops its whole su
 the west and east edges must see the tree's mean arrival, and their insertion delay is kept small because it
 counts against the port budgets. The stage budget allows up to about 360 ps of insertion delay. The ``pclk`` and
 ``tck`` trees stay in the north part of the block, where the APB slave and the TAP are placed. In the recorded
-sign-off run (signoff-2) the ``clk`` tree reaches its 424 port registers at a mean of 253 ps at SS (188 ps at
-TT, 152 ps at FF), within 15 ps of one another, and the clock-pin slew is at most 40 ps at TT.
+sign-off run (signoff-3) the ``clk`` tree reaches its 424 port registers at a mean of 247 ps at SS (184 ps at
+TT, 149 ps at FF), within 10 ps of one another, and the clock-pin slew is at most 40 ps at TT.
 
 
 Resets
@@ -714,8 +714,8 @@ rules), V6 arrays at 0.078 um (the default ones stand 34 nm apart where the rule
 to M5 at every rail crossing. The memory grid keeps a 1.5 um halo, inside the 2.5 um placement halo, so the
 rails of the first rows beside a memory keep their stacks. On the ir-1 layout and power the new grid drops
 8.6 mV (1.23%) on VDD and 13.5 mV (1.92%) on VSS (``make ir-study`` and ``flow/ir_split.py``). On the routed
-layout of the recorded sign-off run (signoff-2) sign-off's own analysis gives 8.5 mV (1.21%) on VDD and
-13.4 mV (1.91%) on VSS at 169.1 mW, both at the north-west window banks. VSS is the worse rail because all four corner sites are VDD.
+layout of the recorded sign-off run (signoff-3) sign-off's own analysis gives 8.9 mV (1.27%) on VDD and
+13.5 mV (1.94%) on VSS at 170.1 mW, both at the north-west window banks. VSS is the worse rail because all four corner sites are VDD.
 The north-west window bank is 56 um from its nearest VSS bump and 25 um from a VDD bump. With the parity
 swapped, VDD would be the worse rail at 13.2 mV.
 

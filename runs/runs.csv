@@ -10,3 +10,6 @@ grid-2,2026-12-26,04110a1,routing,75600,24824,,27.8,0,9.5,0,0,grid v8: M8/M9 1.7
 ir-2,2026-12-26,04110a1,sign-off,75600,24824,,,,,,,static drop 1.22% VDD and 1.91% VSS at 169.3 mW on the grid-2 layout
 signoff-2,2026-12-26,48b4301,sign-off,75579,24815,7.9,14.7,0,9.3,0,0,whole run with --record from a fresh checkout; 28 passed, ir and record failed only on their stale pending rows; drop 1.21% VDD 1.91% VSS at 169.1 mW
 release-1,2026-12-26,4a2f71d,sign-off,75579,24815,7.9,14.7,0,9.3,0,0,make signoff with --release in the same checkout; SIGNOFF PASS, 30 checks, record 21 of 21
+route-3,2026-12-26,5675fa9,routing,75122,24830,,11.7,0,9.0,0,0,late-fetch fix built again from synthesis; flow reading (sign-off timer on extracted wires)
+signoff-3,2026-12-26,67ce722,sign-off,75101,24830,8.6,11.7,0,9.0,0,0,whole run with --record from a fresh checkout; SIGNOFF PASS 29 checks; drop 1.27% VDD 1.94% VSS at 170.1 mW
+release-2,2026-12-26,a1ca228,sign-off,75101,24830,8.6,11.7,0,9.0,0,0,make signoff with --release from a fresh clone and an empty build; SIGNOFF PASS 30 checks; record 21 of 21; 57 minutes

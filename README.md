@@ -16,39 +16,40 @@ third. `runs/route.png` shows the signal routing.
 
 ## Release 1.0
 
-This is release 1.0 of the block, at commit 4a2f71d. The release run (release-1: `make signoff` in a fresh
-checkout, then `signoff run --release`) gives **SIGNOFF PASS** with every target met, and nothing is listed as
-open. The figures below come from the recorded run signoff-2 of the same build (commit 48b4301), which the
-release run matched figure for figure.
+This is release 1.0 of the block, at commit a1ca228. The release run (release-2: `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of a1ca228 with an empty `build/`) rebuilt every stage from synthesis
+to GDS, the hand-off views and the netlist simulations, and gave **SIGNOFF PASS** with every target met and
+nothing listed as open. Its figures equal those of the recorded run signoff-3 (a fresh checkout of 67ce722, the
+same design; a1ca228 adds only its record).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Search load, all four streams in real time | at most 55% | 54.62% | signoff-2 bench |
-| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | signoff-2 bench |
-| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | signoff-2 bench; release-1 simulations |
-| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | worst setup +14.7 ps (func at SS), worst hold +9.3 ps (FF), 90 of 90 items | signoff-2 slack |
-| Static IR drop at 1.25 x peak | 3% (2.4% at peak) | 1.21% VDD, 1.91% VSS at 169.1 mW (estimate: typical-only memory views) | signoff-2 ir |
-| SLVT share of cells | at most 35% | 7.9% | signoff-2 layout, make check-targets |
-| 16 scan chains in placement order, within one flop, lockup latches | | 16 chains of 974 to 975 flops, 14 lockup latches, shifted at SS and FF delays | signoff-2 layout, release-1 simulations |
-| Die area (outline fixed at RTL freeze) | at most 39,700 um2 | 39,676 um2, 64.9% utilization after routing | signoff-2 goals |
-| Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 75,579 synthesized | signoff-2 size |
-| Routing | no overflow, no violation, signals on M1 to M7 | 0 overflow, 0 violations, signals on M2 to M7 | signoff-2 routing |
-| DRC, LVS | no marker beyond a stock block's, no open or short | passed | signoff-2 drc, lvs |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | signoff-2 coverage |
-| Mutants | 85% of all, 70% in control logic | 90% (27 of 30), 85% (17 of 20) | signoff-2 mutants |
+| Search load, all four streams in real time | at most 55% | 54.62% | release-2 bench |
+| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | release-2 bench |
+| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | release-2 bench and simulations |
+| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | worst setup +11.7 ps (func and mbist at SS), worst hold +9.0 ps (FF), 90 of 90 items | release-2 slack |
+| Static IR drop at 1.25 x peak | 3% (2.4% at peak) | 1.27% VDD, 1.94% VSS at 170.1 mW (estimate: typical-only memory views) | release-2 ir |
+| SLVT share of cells | at most 35% | 8.6% | release-2 layout, make check-targets |
+| 16 scan chains in placement order, within one flop, lockup latches | | 16 chains of 974 to 975 flops, 14 lockup latches, shifted at SS and FF delays | release-2 layout and simulations |
+| Die area (outline fixed at RTL freeze) | at most 39,700 um2 | 39,676 um2, 65.0% utilization after routing | release-2 goals |
+| Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 75,101 synthesized | release-2 size |
+| Routing | no overflow, no violation, signals on M1 to M7 | 0 overflow, 0 violations, signals on M2 to M7 | release-2 routing |
+| DRC, LVS | no marker beyond a stock block's, no open or short | passed | release-2 drc, lvs |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | release-2 coverage |
+| Mutants | 85% of all, 70% in control logic | 90% (27 of 30), 90% (18 of 20) | release-2 mutants |
 
-signoff-2 is the whole `make signoff SIGNOFF_FLAGS=--record` of a fresh checkout at 48b4301, and its figures
-stand in `runs/signoff.csv`. release-1 is `make signoff SIGNOFF_FLAGS=--release` in the same checkout at
-4a2f71d, whose changes against 48b4301 (the bench's reset release, the record, the emptied pending list and
-documents) rebuilt no layout stage. The run records are in `runs/`.
+The RTL changed once after the freeze (5675fa9): the ID detector dropped an NR job that started in the last
+8,600 cycles before its deadline and then searched the next NR cell with stale DMRS sequences (design review
+V-1). The bench case `nr_ssb` shows it, and the layout was built again from synthesis. The run records are in
+`runs/` (`runs/2026-12-26-release.rst` for this release).
 
 Closed: the specification, interface and review tables, the reference model, the RTL at 32 lanes with all 21
-macros (frozen at aa5bc49), the self-checking testbench with mutants and coverage, the constraints of the four
-modes, the flow from synthesis through scan, clock trees, routing and GDS with a power grid sized from the drop
-budget, netlist simulations of scan shift, reset and BIST (shift and BIST also with the layout's delays at SS
-and FF), the scan and BIST descriptions, the hand-off views and the integration notes. Open: nothing in the
-sign-off command's checks. The memory timing, power and drop rest on the kit's typical-only memory views and
-are estimates.
+macros, the self-checking testbench with mutants and coverage, the constraints of the four modes, the flow from
+synthesis through scan, clock trees, routing and GDS with a power grid sized from the drop budget, netlist
+simulations of scan shift, reset and BIST (shift and BIST also with the layout's delays at SS and FF), the scan
+and BIST descriptions, the hand-off views and the integration notes. Open: nothing in the sign-off command's
+checks. The memory timing, power and drop rest on the kit's typical-only memory views and are estimates. Five
+mutants survive the bench, none of which can show at the block's ports (`model/README.rst`, section Mutants).
 
 ## Working with the repository
 

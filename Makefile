@@ -43,7 +43,7 @@ PLACE_DB = $(LAYOUT_DIR)/place.odb
 export FLOW_OUT_DIR = $(LAYOUT_DIR)
 LAYOUT_SETTINGS = DESIGN PNR_TOOL PNR_THREADS $(KIT_SETTINGS) FLOW_SDC
 
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/power_grid.tcl flow/common.tcl $(FLOW_SDC_FILES)
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl flow/power_grid.tcl flow/common.tcl $(LAYOUT_HOOKS) $(FLOW_SDC_FILES)
 FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) TAP_CELL $(sort $(filter FLOOR_% GRID_%,$(.VARIABLES)))
 $(STAMP_DIR)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
 	@$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
@@ -55,7 +55,7 @@ $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.sum
 	@! grep -E "$(PNR_GRID_FAULTS)" $(LAYOUT_DIR)/floorplan.log || (echo "floorplan: the grid left rails without vias"; \
 	  rm -f $@; exit 1)
 
-SCAN_INPUTS = $(FLOORPLAN_DB) flow/scan_swap.tcl flow/common.tcl $(FLOW_SDC_FILES)
+SCAN_INPUTS = $(FLOORPLAN_DB) flow/scan_swap.tcl flow/common.tcl $(LAYOUT_HOOKS) $(FLOW_SDC_FILES)
 SCAN_SETTINGS = $(LAYOUT_SETTINGS) SCAN_KEEP_PLAIN
 $(STAMP_DIR)/scan.sum: $(SCAN_INPUTS) FORCE
 	@$(call stamp,$(SCAN_INPUTS),$(SCAN_SETTINGS))
@@ -64,7 +64,7 @@ scan: $(SCAN_DB)
 $(SCAN_DB): $(STAMP_DIR)/scan.sum
 	$(PNR_RUN) flow/scan_swap.tcl > $(LAYOUT_DIR)/scan.log 2>&1 || (tail -20 $(LAYOUT_DIR)/scan.log; exit 1)
 
-PLACE_INPUTS = $(SCAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(FLOW_SDC_FILES)
+PLACE_INPUTS = $(SCAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(LAYOUT_HOOKS) $(FLOW_SDC_FILES)
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_BAND PLACE_DENSITY PLACE_DONT_USE PLACE_SEED
 $(STAMP_DIR)/place.sum: $(PLACE_INPUTS) FORCE
 	@$(call stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
@@ -76,7 +76,7 @@ $(PLACE_DB): $(STAMP_DIR)/place.sum
 	@grep -A2 "^placed timing" $(LAYOUT_DIR)/place.log
 
 CTS_DB = $(LAYOUT_DIR)/cts.odb
-CTS_INPUTS = $(PLACE_DB) flow/cts.tcl flow/common.tcl flow/test_modes.tcl $(wildcard constraints/*.sdc)
+CTS_INPUTS = $(PLACE_DB) flow/cts.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/test_modes.tcl $(wildcard constraints/*.sdc)
 CTS_SETTINGS = $(LAYOUT_SETTINGS) FAST_LIBS PLACE_DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW \
   CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_HOLD_CELLS CTS_MACRO_BUFFER CTS_HOLD_MARGIN HOLD_TEST_MODES FLOOR_HALO
 $(STAMP_DIR)/cts.sum: $(CTS_INPUTS) FORCE
@@ -88,7 +88,7 @@ $(CTS_DB): $(STAMP_DIR)/cts.sum
 	@grep -A3 "^timing after the clock tree" $(LAYOUT_DIR)/cts.log
 
 GROUTE_DB = $(LAYOUT_DIR)/global_route.odb
-GROUTE_INPUTS = $(CTS_DB) flow/global_route.tcl flow/common.tcl flow/test_modes.tcl $(wildcard constraints/*.sdc)
+GROUTE_INPUTS = $(CTS_DB) flow/global_route.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/test_modes.tcl $(wildcard constraints/*.sdc)
 GROUTE_SETTINGS = $(CTS_SETTINGS) FLOOR_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN
 $(STAMP_DIR)/global_route.sum: $(CTS_DB) FORCE
 	@$(call stamp,$(LAYOUT_DIR)/cts.def $(filter-out $(CTS_DB),$(GROUTE_INPUTS)),$(GROUTE_SETTINGS))
@@ -97,11 +97,11 @@ global-route: $(GROUTE_DB)
 $(GROUTE_DB): $(STAMP_DIR)/global_route.sum
 	$(PNR_RUN) flow/global_route.tcl > $(LAYOUT_DIR)/global_route.log 2>&1 || (tail -20 $(LAYOUT_DIR)/global_route.log; exit 1)
 	@grep -A3 "^timing after repair on global routes" $(LAYOUT_DIR)/global_route.log
-	@grep -E "GRT-9038|GRT-9011" $(LAYOUT_DIR)/global_route.log | tail -3
+	@grep -E "$(PNR_ROUTE_SUMMARY)" $(LAYOUT_DIR)/global_route.log | tail -3
 
 ROUTE_DB = $(LAYOUT_DIR)/route.odb
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
-ROUTE_INPUTS = $(GROUTE_DB) flow/route.tcl flow/common.tcl flow/test_modes.tcl $(wildcard constraints/*.sdc)
+ROUTE_INPUTS = $(GROUTE_DB) flow/route.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/test_modes.tcl $(wildcard constraints/*.sdc)
 ROUTE_SETTINGS = $(GROUTE_SETTINGS) ROUTE_TIME_LIMIT ROUTE_FILL_CELLS FINAL_DIR
 $(STAMP_DIR)/route.sum: $(GROUTE_DB) FORCE
 	@$(call stamp,$(LAYOUT_DIR)/global_route.def $(filter-out $(GROUTE_DB),$(ROUTE_INPUTS)),$(ROUTE_SETTINGS))
@@ -171,7 +171,7 @@ $(SCAN_CHAINS_FILE): $(STAMP_DIR)/scan_chains.sum
 PLACE_TIMING = $(LAYOUT_DIR)/place_timing.txt
 TIMING_READERS = layout signoff
 TIMING_RUNS = $(foreach mode,$(PLACE_TIMING_MODES),$(foreach reader,$(TIMING_READERS),$(mode)-$(reader)))
-TIMING_INPUTS = $(PLACE_DB) flow/place_timing.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+TIMING_INPUTS = $(PLACE_DB) flow/place_timing.tcl flow/common.tcl $(LAYOUT_HOOKS) $(wildcard constraints/*.sdc)
 timing_runner = $(if $(filter %-signoff,$(1)),$(SIGNOFF_TIMER),$(PNR_TIMING_RUN))
 $(STAMP_DIR)/place_timing_%.sum: $(TIMING_INPUTS) FORCE
 	@$(call stamp,$(LAYOUT_DIR)/place.def $(filter-out $(PLACE_DB),$(TIMING_INPUTS)),PNR_TOOL SIGNOFF_TIMER TIMING_THREADS $(KIT_SETTINGS))

@@ -1,5 +1,7 @@
 # Kit views and wire values shared by the layout stages
 
+source $::env(LAYOUT_HOOKS)
+
 foreach lef [list $env(TECH_LEF) {*}$env(CELL_LEFS) {*}$env(MACRO_LEFS)] {
   read_lef $lef
 }

@@ -25,8 +25,8 @@ puts "clock tree: [llength $macro_clocks] macro clock pins taken off"
 set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
-clock_tree_synthesis -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) -no_inverters \
-  -max_skew $env(CTS_MAX_SKEW) -max_slew $env(CTS_MAX_SLEW) -sink_clustering_size $env(CTS_CLUSTER_SIZE)
+clock_tree_synthesis -buf_list $env(CTS_BUFFERS) -root_buf $env(CTS_ROOT_BUFFER) \
+  -sink_clustering_size $env(CTS_CLUSTER_SIZE) {*}[layout_options clock_tree]
 
 # nets of the ungated tree of a clock port, and the leaf nets among them that clock registers
 proc tree_leaves {port} {

@@ -40,9 +40,9 @@ set core_area [expr {$sites * $site_width * $rows * $row_height}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d sites x %d rows, utilization %.1f%%" \
   $cell_area $macro_area $sites $rows [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
+layout_rows asap7sc7p5t $rows $sites $margin
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-align_tracks
+layout_align_tracks
 
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]

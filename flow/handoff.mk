@@ -63,7 +63,7 @@ $(HANDOFF_WORK)/abstract.ok: $(HANDOFF_LEF) $(FINAL_NETLIST) $(FINAL_DEF) flow/c
 # parasitics, one file a corner
 handoff-spef: $(HANDOFF_SPEF)
 $(HANDOFF_STAMPS)/spef.sum: $(FINAL_DEF) $(FINAL_DB) FORCE
-	@$(call stamp,$(FINAL_DEF) flow/write_spef.tcl,PNR_TOOL PLATFORM_DIR HANDOFF_SPEF_CORNERS)
+	@$(call stamp,$(FINAL_DEF) flow/write_spef.tcl $(LAYOUT_HOOKS),PNR_TOOL PLATFORM_DIR HANDOFF_SPEF_CORNERS)
 
 $(HANDOFF_SPEF) &: $(HANDOFF_STAMPS)/spef.sum
 	@mkdir -p $(HANDOFF_WORK)

@@ -5,7 +5,7 @@ load_checkpoint $env(FLOW_OUT_DIR)/scan.odb
 set_dont_use $env(PLACE_DONT_USE)
 
 # a first placement without timing, which the chains follow
-global_placement -skip_io -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
+global_placement -skip_io -density $env(PLACE_DENSITY) {*}[layout_options placement]
 source flow/scan_stitch.tcl
 
 # the ports again beside the logic they serve, the chain ends included, then a buffer at every port
@@ -14,9 +14,9 @@ place_ports_on_edges
 buffer_ports
 
 # timing-driven placement goes on from the first one, so that the chain order stays short
-global_placement -timing_driven -skip_initial_place -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
+global_placement -timing_driven -skip_initial_place -density $env(PLACE_DENSITY) {*}[layout_options placement]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[layout_options placement_repair]
 repair_timing -setup
 detailed_placement
 check_placement

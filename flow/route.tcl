@@ -9,8 +9,8 @@ source flow/test_modes.tcl
 set out $env(FLOW_OUT_DIR)
 set_routing_layers -signal $env(FLOOR_SIGNAL_LAYERS) -clock $env(ROUTE_CLOCK_LAYERS)
 
-detailed_route -output_drc $out/route_drc.rpt -droute_time_limit $env(ROUTE_TIME_LIMIT)
-set violations [finish_route]
+detailed_route -output_drc $out/route_drc.rpt {*}[layout_options detailed_route]
+set violations [layout_route_violations]
 puts "router violations: $violations"
 
 # ASAP7's technology LEF states no antenna rules, so the check is expected to find nothing.
@@ -32,8 +32,7 @@ write_verilog -remove_cells $env(ROUTE_FILL_CELLS) $final/$env(DESIGN).v
 report_design_area
 
 # timing on extracted wires at both corners
-set_extraction_rules_file $env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
+layout_extract $env(PLATFORM_DIR)/rcx_patterns.rules timing
 puts "timing on extracted wires"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -38,18 +38,8 @@ proc layout_route_violations {} {
   finish_route
 }
 
-# extraction from the kit's rules, for the timer alone or for write_spef
-proc layout_extract {rules use} {
+# extraction from the kit's rules, handed to the timer alone
+proc layout_extract_for_timing {rules} {
   set_extraction_rules_file $rules
-  switch -- $use {
-    timing {
-      extract_parasitics -for_timing
-    }
-    spef {
-      extract_parasitics
-    }
-    default {
-      error "layout_extract: use is timing or spef, not $use"
-    }
-  }
+  extract_parasitics -for_timing
 }

@@ -208,9 +208,10 @@ model keeps the fast clock-to-output for hold at the top. Input setup and hold a
 scan inputs have no hold arcs, and ``scan_en`` is held low. For test modes, time the top flat with the
 block's netlist and SPEF.
 
-The SPEF files (``sftd_slow.spef``, ``sftd_typical.spef``, ``sftd_fast.spef``) are identical, because the kit
-holds one RC model. They come from the layout tool's extraction, which read 8.6% more total capacitance than
-the extraction that sign-off runs, so models and flat timing from them are slightly pessimistic.
+The SPEF files (``sftd_slow.spef``, ``sftd_typical.spef``, ``sftd_fast.spef``) differ only in their date
+lines, because the kit holds one RC model. They are extracted with the kit's rules and via resistances, as
+sign-off extracts, and on the release layout they equal sign-off's own SPEF but for the date line. The
+Liberty models are written from them.
 
 JTAG
 ====

@@ -62,13 +62,13 @@ $(HANDOFF_WORK)/abstract.ok: $(HANDOFF_LEF) $(FINAL_NETLIST) $(FINAL_DEF) flow/c
 
 # parasitics, one file a corner
 handoff-spef: $(HANDOFF_SPEF)
-$(HANDOFF_STAMPS)/spef.sum: $(FINAL_DEF) $(FINAL_DB) FORCE
-	@$(call stamp,$(FINAL_DEF) flow/write_spef.tcl $(LAYOUT_HOOKS),PNR_TOOL PLATFORM_DIR HANDOFF_SPEF_CORNERS)
+$(HANDOFF_STAMPS)/spef.sum: $(FINAL_DEF) FORCE
+	@$(call stamp,$(FINAL_DEF) flow/write_spef.tcl,SIGNOFF_TIMER $(KIT_SETTINGS) HANDOFF_SPEF_CORNERS)
 
 $(HANDOFF_SPEF) &: $(HANDOFF_STAMPS)/spef.sum
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF_CORNERS="$(HANDOFF_SPEF_CORNERS)" \
-	$(PNR_RUN) flow/write_spef.tcl $(call logged,spef)
+	HANDOFF_DEF=$(FINAL_DEF) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF_CORNERS="$(HANDOFF_SPEF_CORNERS)" \
+	$(SIGNOFF_TIMER) flow/write_spef.tcl $(call logged,spef)
 
 # netlist with taps, fill and supplies, for LVS
 handoff-netlist: $(HANDOFF_LVS_NETLIST) $(HANDOFF_WORK)/netlist.ok

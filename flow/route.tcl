@@ -32,7 +32,7 @@ write_verilog -remove_cells $env(ROUTE_FILL_CELLS) $final/$env(DESIGN).v
 report_design_area
 
 # timing on extracted wires at both corners
-layout_extract $env(PLATFORM_DIR)/rcx_patterns.rules timing
+layout_extract_for_timing $env(PLATFORM_DIR)/rcx_patterns.rules
 puts "timing on extracted wires"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

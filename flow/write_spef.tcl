@@ -1,13 +1,19 @@
-# Parasitics of the routed block, one SPEF for each corner of the hand-off
+# Parasitics of the routed block, one SPEF for each corner of the hand-off, extracted as the flow's
+# routed timing extracts them
+foreach lef [list $env(TECH_LEF) {*}$env(CELL_LEFS) {*}$env(MACRO_LEFS)] {
+  read_lef $lef
+}
 
-source $env(LAYOUT_HOOKS)
+# the kit's wire and via values are given in the libraries' units
+foreach lib $env(SLOW_LIBS) {
+  read_liberty $lib
+}
+read_def $env(HANDOFF_DEF)
 
-# The database is read without the kit's LEFs ahead of it. With them, the extraction gave the vias
-# no resistance and the nets about 40% of the resistance found here.
-read_db $env(HANDOFF_DB)
-
-# The kit's extraction rules hold a single RC model, so every corner gets the same extraction.
-layout_extract $env(PLATFORM_DIR)/rcx_patterns.rules spef
+# The kit's LEF gives the vias no resistance, and setRC.tcl does. Its extraction rules hold a single
+# RC model, so every corner gets the same extraction.
+source $env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner $env(HANDOFF_SPEF_CORNERS) {
   write_spef $env(HANDOFF_DIR)/$env(DESIGN)_$corner.spef
 }

@@ -55,4 +55,5 @@ build of a1ca228)::
     check_sdc: 33183 slack lines compared, 0 differ
 
 The slow model from the new SPEF equals, byte for byte, the one written from sign-off's SPEF in the comparison
-above. Flat timing of a top with the block was not run, since no top level exists in this project.
+above. In the release build (release-3, bae4945) the hand-off SPEF again differs from sign-off's own SPEF only
+in its date line. Flat timing of a top with the block was not run, since no top level exists in this project.

@@ -126,3 +126,31 @@ Antenna is not applicable because the kit has no antenna rules, levels because t
 and faults because there is no ECO and no project fault list. The memory timing, the power and the drop rest on
 the kit's typical-only memory views and are estimates. release-1 (4a2f71d) ran in a reused checkout and came
 before the late-fetch fix, so release-2 replaces it.
+
+release-3
+---------
+
+Two changes followed release-2. The layout scripts had used some of the layout tool's own commands and
+options directly; they now reach them through the procs of ``tools/layout.tcl``. A rebuild of the flow after
+that change gave a final DEF byte-identical to release-2's. The hand-off SPEF had come from the layout tool's
+extraction and now comes from OpenROAD's, as sign-off extracts (``runs/2026-12-26-handoff-spef.rst``), which
+changes the Liberty models and nothing else.
+
+release-3 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of bae4945 with an empty ``build/``,
+alone at eight jobs. It took 66 minutes. Every one of the 143 figures of the sign-off report equals
+release-2's, the simulation time of the bench aside, and so do the pictures::
+
+    PASS  slack        90 of 90 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        5 of 5 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS sftd: 30 passed; not applicable: frozen, antenna, levels, faults
+    target checks passed
+
+The hand-off SPEF of the release build, compared with the sign-off run's own ``parasitics/SS.spef``, differs
+only in its date line. The read-back checks of the views and the netlist simulations gave the same lines as
+release-2's above. release-3 is release 1.0.

@@ -2,14 +2,16 @@ run,date,commit,stage,cells,area_um2,slvt_pct,wns_ps,tns_ps,hold_ps,overflow,drc
 synth-1,2026-12-25,2cc42f9,synthesis,75815,22514,9.4,-151,-68585,,,,before repair; LANES = 32 kept
 place-1,2026-12-25,d3dbe4f,placement,81406,24588,7.8,12.4,0,30.0,,,func and mbist at SS with ideal clocks; 16 chains; utilization 64.8%
 route-4,2026-12-25,8ec7546,routing,,24783,,22.1,0,9.3,0,0,sign-off reading of slack and clocks; SRAM clock buffers added
-route-5,2026-12-25,99087c9,routing,74952,24839,,7.4,0,8.8,0,0,RTL aa5bc49; SS setup func/mbist, hold at FF; 16 chains, 14 lockups
+route-5,2026-12-25,99087c9,routing,74952,24839,,7.4,0,8.8,0,0,"RTL aa5bc49; SS setup func/mbist, hold at FF; 16 chains, 14 lockups"
 signoff-1,2026-12-25,99087c9,sign-off,75141,24839,,2.0,0,8.8,0,0,whole run: all but sdc/exceptions (mended at 7fb36ed) and ir passed
 ir-1,2026-12-25,b9f8487,sign-off,74952,24839,,,,,,,static drop 7.9% VDD and 9.0% VSS at 169.5 mW against 2.4%
 grid-1,2026-12-26,04110a1,global route,75600,,,8.7,0,9.4,0,,grid v3 (M7 every 3.6 um) in place of the committed v8 grid; flow timer reading after repair on global routes
-grid-2,2026-12-26,04110a1,routing,75600,24824,,27.8,0,9.5,0,0,grid v8: M8/M9 1.75 um nine to the bump pitch, M7 every 2.7 um; sign-off timer on extracted wires
+grid-2,2026-12-26,04110a1,routing,75600,24824,,27.8,0,9.5,0,0,"grid v8: M8/M9 1.75 um nine to the bump pitch, M7 every 2.7 um; sign-off timer on extracted wires"
 ir-2,2026-12-26,04110a1,sign-off,75600,24824,,,,,,,static drop 1.22% VDD and 1.91% VSS at 169.3 mW on the grid-2 layout
-signoff-2,2026-12-26,48b4301,sign-off,75579,24815,7.9,14.7,0,9.3,0,0,whole run with --record from a fresh checkout; 28 passed, ir and record failed only on their stale pending rows; drop 1.21% VDD 1.91% VSS at 169.1 mW
-release-1,2026-12-26,4a2f71d,sign-off,75579,24815,7.9,14.7,0,9.3,0,0,make signoff with --release in the same checkout; SIGNOFF PASS, 30 checks, record 21 of 21
+signoff-2,2026-12-26,48b4301,sign-off,75579,24815,7.9,14.7,0,9.3,0,0,"whole run with --record from a fresh checkout; 28 passed, ir and record failed only on their stale pending rows; drop 1.21% VDD 1.91% VSS at 169.1 mW"
+release-1,2026-12-26,4a2f71d,sign-off,75579,24815,7.9,14.7,0,9.3,0,0,"make signoff with --release in the same checkout; SIGNOFF PASS, 30 checks, record 21 of 21"
 route-3,2026-12-26,5675fa9,routing,75122,24830,,11.7,0,9.0,0,0,late-fetch fix built again from synthesis; flow reading (sign-off timer on extracted wires)
 signoff-3,2026-12-26,67ce722,sign-off,75101,24830,8.6,11.7,0,9.0,0,0,whole run with --record from a fresh checkout; SIGNOFF PASS 29 checks; drop 1.27% VDD 1.94% VSS at 170.1 mW
 release-2,2026-12-26,a1ca228,sign-off,75101,24830,8.6,11.7,0,9.0,0,0,make signoff with --release from a fresh clone and an empty build; SIGNOFF PASS 30 checks; record 21 of 21; 57 minutes
+route-6,2026-12-26,23306ea,routing,75101,24830,,11.7,0,9.0,0,0,layout tool's own commands behind procs in tools/; final DEF byte-identical to release-2's; flow reading
+release-3,2026-12-26,bae4945,sign-off,75101,24830,8.6,11.7,0,9.0,0,0,make signoff with --release from a fresh clone and an empty build; SIGNOFF PASS 30 checks; record 21 of 21; hand-off SPEF equal to sign-off's; 66 minutes

@@ -16,27 +16,31 @@ third. `runs/route.png` shows the signal routing.
 
 ## Release 1.0
 
-This is release 1.0 of the block, at commit a1ca228. The release run (release-2: `make signoff
-SIGNOFF_FLAGS=--release` in a fresh clone of a1ca228 with an empty `build/`) rebuilt every stage from synthesis
+This is release 1.0 of the block, at commit bae4945. The release run (release-3: `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of bae4945 with an empty `build/`) rebuilt every stage from synthesis
 to GDS, the hand-off views and the netlist simulations, and gave **SIGNOFF PASS** with every target met and
 nothing listed as open. Its figures equal those of the recorded run signoff-3 (a fresh checkout of 67ce722, the
-same design; a1ca228 adds only its record).
+same design). Since that run the layout tool's own commands have moved behind procs in `tools/`, with a
+byte-identical final DEF, and the hand-off SPEF is extracted as sign-off extracts, so that it equals sign-off's
+parasitics and the Liberty models follow them (`runs/2026-12-26-handoff-spef.rst`). An earlier release run at
+a1ca228 (release-2) had delivered the layout tool's SPEF, whose FF model asked up to 6.9 ps less hold at the APB
+address inputs.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Search load, all four streams in real time | at most 55% | 54.62% | release-2 bench |
-| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | release-2 bench |
-| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | release-2 bench and simulations |
-| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | worst setup +11.7 ps (func and mbist at SS), worst hold +9.0 ps (FF), 90 of 90 items | release-2 slack |
-| Static IR drop at 1.25 x peak | 3% (2.4% at peak) | 1.27% VDD, 1.94% VSS at 170.1 mW (estimate: typical-only memory views) | release-2 ir |
-| SLVT share of cells | at most 35% | 8.6% | release-2 layout, make check-targets |
-| 16 scan chains in placement order, within one flop, lockup latches | | 16 chains of 974 to 975 flops, 14 lockup latches, shifted at SS and FF delays | release-2 layout and simulations |
-| Die area (outline fixed at RTL freeze) | at most 39,700 um2 | 39,676 um2, 65.0% utilization after routing | release-2 goals |
-| Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 75,101 synthesized | release-2 size |
-| Routing | no overflow, no violation, signals on M1 to M7 | 0 overflow, 0 violations, signals on M2 to M7 | release-2 routing |
-| DRC, LVS | no marker beyond a stock block's, no open or short | passed | release-2 drc, lvs |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | release-2 coverage |
-| Mutants | 85% of all, 70% in control logic | 90% (27 of 30), 90% (18 of 20) | release-2 mutants |
+| Search load, all four streams in real time | at most 55% | 54.62% | release-3 bench |
+| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | release-3 bench |
+| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | release-3 bench and simulations |
+| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | worst setup +11.7 ps (func and mbist at SS), worst hold +9.0 ps (FF), 90 of 90 items | release-3 slack |
+| Static IR drop at 1.25 x peak | 3% (2.4% at peak) | 1.27% VDD, 1.94% VSS at 170.1 mW (estimate: typical-only memory views) | release-3 ir |
+| SLVT share of cells | at most 35% | 8.6% | release-3 layout, make check-targets |
+| 16 scan chains in placement order, within one flop, lockup latches | | 16 chains of 974 to 975 flops, 14 lockup latches, shifted at SS and FF delays | release-3 layout and simulations |
+| Die area (outline fixed at RTL freeze) | at most 39,700 um2 | 39,676 um2, 65.0% utilization after routing | release-3 goals |
+| Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 75,101 synthesized | release-3 size |
+| Routing | no overflow, no violation, signals on M1 to M7 | 0 overflow, 0 violations, signals on M2 to M7 | release-3 routing |
+| DRC, LVS | no marker beyond a stock block's, no open or short | passed | release-3 drc, lvs |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | release-3 coverage |
+| Mutants | 85% of all, 70% in control logic | 90% (27 of 30), 90% (18 of 20) | release-3 mutants |
 
 The RTL changed once after the freeze (5675fa9): the ID detector dropped an NR job that started in the last
 8,600 cycles before its deadline and then searched the next NR cell with stale DMRS sequences (design review

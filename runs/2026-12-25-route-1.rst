@@ -5,11 +5,11 @@ route-1 to route-4: clock trees, routing and the GDS
 The first runs of the clock-tree, routing and GDS stages (``make flow`` on the RTL of 2cc42f9, with the flow of
 8ec7546 as it was being written) each stopped on one cause, which the next run fixed.
 
-route-1: the router stopped with DRT-0073, 2,459 SRAM pins without an access point. 15 of the 21 macros lay off
+route-1: the router stopped on 2,459 SRAM pins without an access point. 15 of the 21 macros lay off
 the 48 nm M4 track pitch (for example at y = 58.451 um), because they were placed at unsnapped coordinates. The
 floorplan now moves each macro until its pin centres lie on M4 tracks, and the router finished with no violation.
 
-route-2: filling stopped with DPL-0050 (no filler for the RVT rows). The fill list now holds the filler cells of
+route-2: filling stopped because no filler was given for the RVT rows. The fill list now holds the filler cells of
 all three threshold flavours.
 
 route-3: sign-off's slack check failed hold in shift and capture, -124 ps at SS on 293 to 326 endpoints (for example

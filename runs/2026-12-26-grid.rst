@@ -101,7 +101,7 @@ The derivation is in the specification's power grid section.
      - 1.32%
      - 2.03%
    * - v6
-     - v5 with M7 straps over the memories (pdngen left channels unrepaired, PDN-0179)
+     - v5 with M7 straps over the memories (pdngen left channels unrepaired)
      - failed
      - failed
    * - v7a

@@ -1,7 +1,11 @@
-# Core at 1.35 GHz, APB and TAP asynchronous to it (times in ps, loads in fF)
+# Core at 1.35 GHz, APB and TAP asynchronous to it (times in ps, loads in fF). The 1.5 GHz grade's
+# files (func_1500.sdc, mbist_1500.sdc) set core_period_ps to 666.7 before they source this file.
+if {![info exists core_period_ps]} {
+  set core_period_ps 740.7
+}
 
 # clocks
-create_clock -name clk -period 740.7 [get_ports clk]
+create_clock -name clk -period $core_period_ps [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 create_clock -name tck -period 40000 [get_ports tck]
 set_clock_uncertainty -setup 22 [all_clocks]
@@ -49,14 +53,14 @@ set_output_delay {*}$tap_edge -min 0 [get_ports {jtag_tdo jtag_tdo_en}]
 # south: the scan ports have no functional budget. While scan_en is low, scan_in reaches only the
 # deselected scan inputs of the first flop of each chain, and scan_out shows the last flop, which
 # nothing outside samples in this mode. One core period bounds both.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}] ;# the tester holds scan_in steady outside shift
-set_max_delay 740.7 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period_ps -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}] ;# nothing samples scan_out outside shift
 
 # Resets are asynchronous at the pins and enter through two-flop synchronizers. Their paths,
 # the scan-mode bypass of the synchronizers included, are bounded by one core period.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}] ;# no removal check at the synchronizers
 
 # trst_n clears the TAP asynchronously and may come while tck is stopped. It is bounded by
@@ -66,15 +70,15 @@ set_false_path -hold -from [get_ports trst_n] ;# no removal check either
 
 # clk and APB: register and coefficient handshakes. Toggles pass two-flop synchronizers and the
 # words they qualify are held until the acknowledge, so one core period bounds the skew.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk] ;# asynchronous clocks have no hold relation
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk] ;# asynchronous clocks have no hold relation
 
 # clk and TAP: BIST start and select into the core, done and fail back, all through
 # synchronizers.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk] ;# asynchronous clocks have no hold relation
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck] ;# asynchronous clocks have no hold relation
 

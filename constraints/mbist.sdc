@@ -1,4 +1,4 @@
-# Memory BIST at 1.35 GHz, on the functional clocks and port budgets
+# Memory BIST at 1.35 GHz (1.5 GHz from mbist_1500.sdc), on the functional clocks and port budgets
 source constraints/func.sdc
 
 # BIST owns the macros for the whole run: the TAP holds bist_sel, so the controller's synchronized

@@ -3,6 +3,7 @@
 
 import argparse
 import shutil
+from fractions import Fraction
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -19,6 +20,10 @@ from sftd_model.run import run  # noqa: E402
 from sftd_model.tracker import CELL_TABLE, describe_report  # noqa: E402
 
 CASES_DIR = REPO / "tests" / "cases"
+# Speed grades: the core clock in MHz, and where each grade's case set lies. Samples come at 3.84 Msps,
+# so a real-time strobe comes every clock / 3.84 MHz cycles.
+GRADES = {"1350": CASES_DIR, "1500": CASES_DIR / "1500"}
+SAMPLE_RATE_MHZ = Fraction(384, 100)
 SYMBOL = 256
 CP = 18
 
@@ -48,6 +53,7 @@ class Case:
     first_ref: int
     ref_phase: int
     gaps: str = "fixed"
+    clock_mhz: int = 1350
     shift: tuple = (4, 4, 4, 4)
     noise: tuple = (5.0, 5.0, 5.0, 5.0)
     impulses: tuple = ()
@@ -178,10 +184,21 @@ def synthesize(case, rng):
 
 
 # strobes and frame reference
+def real_time_gap(clock_mhz):
+    """Cycles between real-time strobes at a core clock in MHz."""
+    return Fraction(clock_mhz) / SAMPLE_RATE_MHZ
+
+
 def make_gaps(case, rng):
     if case.gaps == "workload":
+        # real time: whole cycles that add up to clock / 3.84 MHz an instant on average (351 and 352 at
+        # 1.35 GHz, 390 and 391 at 1.5 GHz)
+        real_time = real_time_gap(case.clock_mhz)
+        whole = int(real_time)
+        step = real_time - whole
         index = np.arange(case.instants)
-        gaps = list(351 + ((index + 1) * 9 // 16 - index * 9 // 16))
+        gaps = list(whole + ((index + 1) * step.numerator // step.denominator
+                             - index * step.numerator // step.denominator))
     elif case.gaps == "jitter":
         gaps = list(rng.integers(200, 208, case.instants))
     else:
@@ -402,8 +419,15 @@ def nr_cell(frame_len, stream, pci, pss_at, ssb, hf, amplitude, phase, every_oth
                 ssbs=((ssb, hf),), every_other_frame=every_other_frame, sss=sss, pbch=pbch)
 
 
-def plans():
+def plans(grade="1350"):
+    """The cases of one speed grade. Only the workload plays real-time strobes: at the grade's clock, with
+    PHASE_SCALE = round(2^20 / gap) and the frame reference half an instant after its strobe. The other
+    cases play strobes 200 to 208 cycles apart, the fastest that the search allows, at either grade."""
     cases = []
+    clock_mhz = int(grade)
+    real_time = real_time_gap(clock_mhz)
+    workload_phase_scale = round(Fraction(1 << 20) / real_time)
+    workload_ref_phase = round(Fraction(176) * real_time / real_time_gap(1350))
 
     frame = 2400
     cases.append(Case(
@@ -464,13 +488,14 @@ def plans():
         preload_from=apb_coef_preload))
 
     cases.append(Case(
-        "workload", seed=17, instants=1450, frame_len=frame, first_ref=280, ref_phase=176,
-        gaps="workload", phase_scale=2983, shift=(4, 4, 3, 4),
+        "workload", seed=17, instants=1450, frame_len=frame, first_ref=280, ref_phase=workload_ref_phase,
+        gaps="workload", clock_mhz=clock_mhz, phase_scale=workload_phase_scale, shift=(4, 4, 3, 4),
         cells=[lte_cell(frame, 0, "fdd", 3 * 5 + 2, 300.5, 0, 70, 0.2),
                nr_cell(frame, 1, 3 * 299 + 0, 330.1875, 0, 1, 50, -1.4),
                lte_cell(frame, 2, "tdd", 3 * 140 + 1, 420.8125, 1, 36, 2.4),
                lte_cell(frame, 3, "fdd", 3 * 60 + 1, 310.25, 0, 65, -2.8),
-               lte_cell(frame, 3, "fdd", 3 * 41 + 2, 700.5625, 1, 60, 0.6)]))
+               lte_cell(frame, 3, "fdd", 3 * 41 + 2, 700.5625, 1, 60, 0.6)],
+        preload_from=None if grade == "1350" else workload_preload))
 
     cases.append(Case(
         "reset_core", seed=18, instants=1300, frame_len=frame, first_ref=290, ref_phase=77,
@@ -537,6 +562,24 @@ def alias_vote_preload(case, first_pass):
     return writes
 
 
+def workload_preload(case, first_pass):
+    """The 1.5 GHz workload's cell on stream 0, already held by the tracker at row 44 with one measurement in
+    slot 13, at the cell's own offset.
+
+    With real-time strobes a job fetches its symbol in the free cycles after a sweep and then computes for a
+    fixed time, so every report comes at one phase after its strobe. At 1.5 GHz a new LTE cell reports 362
+    cycles after its strobe, after the sweep (which ends at 194), and the workload would find no power window
+    inside a sweep. The tracker's scan of the cell table stops at the cell's row instead of reading all 256,
+    so this cell reports 150 cycles after its strobe, inside the sweep, while the next cell's job runs.
+    """
+    measured = {c.peak.stream: c.measurement for c in first_pass.candidates if c.measurement}
+    cell = measured[0]
+    row = 44
+    writes = [(CELL_TABLE, row, cell_word(cell.key))]
+    writes += history_writes(row, [(cell.offset, cell.quality) if s == 13 else None for s in range(16)])
+    return writes
+
+
 def apb_coef_preload(case, first_pass):
     """A row for the FDD cell on stream 1 with one measurement in slot 13, at the cell's own offset.
 
@@ -553,15 +596,18 @@ def apb_coef_preload(case, first_pass):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    parser.add_argument("--grade", choices=sorted(GRADES), default="1350",
+                        help="speed grade, as the core clock in MHz (default 1350)")
+    parser.add_argument("--out", type=Path, help="default: tests/cases for 1350, tests/cases/1500 for 1500")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
-    for case in plans():
+    out = args.out or GRADES[args.grade]
+    for case in plans(args.grade):
         if not args.cases or case.name in args.cases:
-            build(case, args.out)
+            build(case, out)
     if not args.cases or "reset_core" in args.cases:
         for name in ("reset_apb", "reset_all"):
-            copy_case("reset_core", name, args.out)
+            copy_case("reset_core", name, out)
 
 
 if __name__ == "__main__":

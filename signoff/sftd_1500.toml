@@ -1,0 +1,21 @@
+# Kazanlak-SFTD at 1.5 GHz: the specification's limits for this grade, the tables that both grades share,
+# and this grade's modes
+include = ["signoff/sftd_1500.limits.toml", "signoff/sftd_common.toml", "signoff/power_sources.toml"]
+name = "sftd_1500"
+design = "design_1500.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1500.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist_1500.sdc"]

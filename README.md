@@ -68,7 +68,7 @@ equivalence run on the team's tools; all that names them is in `tools/` (see `to
 | `make handoff` | the hand-off views, each read back by a tool that uses it |
 | `make signoff` | every stage from a clean checkout, the hand-off views, the netlist simulations and their self-tests, the equivalence checks, the whole `signoff run` and the project's target checks (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make ir-study` | the static drop of one rail on a layout, for sizing the grid (`flow/ir_split.py` splits it by level) |
-| `python3 tests/gen_cases.py` | writes the bench's cases into `tests/cases/` from the reference model |
+| `python3 tests/gen_cases.py [--grade 1500]` | writes the bench's cases from the reference model: the 1.35 GHz grade's into `tests/cases/`, the 1.5 GHz grade's into `tests/cases/1500/` |
 
 `build/` holds every result and is never committed. A stage is redone when the content of its inputs changes.
 The block is flat, so there is no hierarchy to time flat. The hand-off views are built under `build/sftd/`:

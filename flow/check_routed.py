@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Holds the routed layout's run-table lines to zero overflow, no router violation and no negative slack.
 
-A miss passes only where signoff/pending lists it (sftd:slack for timing, sftd:routing for the router).
+A miss passes only where signoff/pending lists it (CONFIG:slack for timing, CONFIG:routing for the router,
+where CONFIG is sftd_1500 for the 1.5 GHz grade's modes, named *_1500, and sftd for the others). The modes
+are the flow's timing modes, PLACE_TIMING_MODES in the environment (flow/flow.mk).
 --self-test DIR writes run tables with one fault of each kind and passes only if each is caught.
 """
 import argparse
@@ -9,7 +11,11 @@ import csv
 import os
 import sys
 
-MODES = ("func", "mbist", "shift", "capture")
+MODES = tuple(os.environ.get("PLACE_TIMING_MODES", "").split())
+
+
+def config_of(mode):
+    return "sftd_1500" if mode.endswith("_1500") else "sftd"
 
 
 def pending_keys(path):
@@ -35,6 +41,8 @@ def check(table, keys):
     for row in rows:
         last[row["mode"]] = row
     failures = []
+    if not MODES:
+        failures.append("PLACE_TIMING_MODES names no mode")
     for mode in MODES:
         if mode not in last:
             failures.append(f"no routed timing line for mode {mode}")
@@ -48,25 +56,30 @@ def check(table, keys):
         except (KeyError, ValueError) as error:
             failures.append(f"mode {mode}: unreadable line ({error})")
             continue
-        if setup < 0 and not listed(keys, "sftd:slack"):
+        config = config_of(mode)
+        if setup < 0 and not listed(keys, f"{config}:slack"):
             failures.append(f"mode {mode}: setup WNS {setup} ps")
-        if hold < 0 and not listed(keys, "sftd:slack"):
+        if hold < 0 and not listed(keys, f"{config}:slack"):
             failures.append(f"mode {mode}: hold WNS {hold} ps")
-        if (overflow or drc) and not listed(keys, "sftd:routing"):
+        if (overflow or drc) and not listed(keys, f"{config}:routing"):
             failures.append(f"mode {mode}: overflow {overflow}, router violations {drc}")
     return failures
 
 
 def self_test(folder):
+    if not MODES:
+        print("FAIL: PLACE_TIMING_MODES names no mode")
+        return 1
     os.makedirs(folder, exist_ok=True)
     header = "time,stage,mode,wns_ps,tns_ps,failing,hold_ps,hold_failing,overflow,drc,area_um2,utilization_pct\n"
     good = {mode: f"t,route,{mode},5.0,0,0,3.0,0,0,0,1,60\n" for mode in MODES}
+    first, second, last = MODES[0], MODES[1 % len(MODES)], MODES[-1]
     faults = {
-        "setup": good | {"func": "t,route,func,-2.0,-2,1,3.0,0,0,0,1,60\n"},
-        "hold": good | {"shift": "t,route,shift,5.0,0,0,-1.0,1,0,0,1,60\n"},
-        "drc": good | {"mbist": "t,route,mbist,5.0,0,0,3.0,0,0,4,1,60\n"},
-        "missing": {mode: line for mode, line in good.items() if mode != "capture"},
-        "unreadable": good | {"func": "t,route,func,x,0,0,3.0,0,0,0,1,60\n"},
+        "setup": good | {first: f"t,route,{first},-2.0,-2,1,3.0,0,0,0,1,60\n"},
+        "hold": good | {last: f"t,route,{last},5.0,0,0,-1.0,1,0,0,1,60\n"},
+        "drc": good | {second: f"t,route,{second},5.0,0,0,3.0,0,0,4,1,60\n"},
+        "missing": {mode: line for mode, line in good.items() if mode != last},
+        "unreadable": good | {first: f"t,route,{first},x,0,0,3.0,0,0,0,1,60\n"},
     }
     missed = []
     for name, lines in faults.items():

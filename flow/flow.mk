@@ -23,9 +23,13 @@ FAST_LIBS = $(foreach vt,L R SL,$(subst _SS_,_FF_,$(call vt_libs,$(vt)))) \
 CELL_LEFS = $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT_LEF_DIR)/$(macro).lef)
 
+# One layout serves both speed grades. The flow builds it against the 1.5 GHz grade's functional
+# constraints, whose budgets are the 1.35 GHz grade's with the core clock at 666.7 ps, so the 1.35 GHz
+# grade's setup checks have 74 ps more at every register and its hold checks are the same.
+
 # synthesis
 RTL_SOURCES ?= rtl/sftd_pkg.sv $(filter-out rtl/sftd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SYNTH_SDC = constraints/func.sdc
+SYNTH_SDC = constraints/func_1500.sdc
 SYNTH_SDC_DIR = /opt/signoff
 # DFFHQx4 has no scan twin, and scan flops come only from the scan swap. The fractional-drive
 # cells stay out to ease routing congestion, as in the kit's own flow.
@@ -39,7 +43,7 @@ SYNTH_NETLIST = $(BUILD_DIR)/synth/$(DESIGN).v
 SDC_INCLUDES = constraints/derate.sdc constraints/boundary.sdc
 
 # floorplan: the outline fixed at RTL freeze
-FLOW_SDC = constraints/func.sdc
+FLOW_SDC = constraints/func_1500.sdc
 FLOOR_DIE_WIDTH = 242.892
 FLOOR_DIE_HEIGHT = 163.35
 FLOOR_UTILIZATION = 0.63
@@ -78,9 +82,10 @@ PLACE_DENSITY = 0.65
 PLACE_DONT_USE = $(SYNTH_DONT_USE)
 PLACE_SEED = 1
 
-# placed timing in every mode; the functional and BIST modes are held to the setup target (ps)
-PLACE_TIMING_MODES = func mbist shift capture
-PLACE_TIMING_GATED = func mbist
+# placed timing in every mode of the faster grade; the functional and BIST modes are held to the setup
+# target (ps)
+PLACE_TIMING_MODES = func_1500 mbist_1500 shift capture
+PLACE_TIMING_GATED = func_1500 mbist_1500
 PLACE_WNS_TARGET = -37
 SIGNOFF_TIMER = openroad -no_init -no_splash -threads $(TIMING_THREADS) -exit
 
@@ -108,6 +113,11 @@ ROUTE_TIME_LIMIT = 3600
 ROUTE_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 FINAL_DIR = $(BUILD_DIR)/final
 
+# ECO on the routed database: threshold swaps only, which move no cell and no wire; the margin is the
+# setup slack that it aims for, in ps, on the sign-off timer's extraction
+ECO_MOVES = vt_swap
+ECO_SETUP_MARGIN = 5
+
 export DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS SYNTH_NETLIST FLOW_SDC TAP_CELL \
   FLOOR_DIE_WIDTH FLOOR_DIE_HEIGHT FLOOR_UTILIZATION FLOOR_UTILIZATION_GROWTH FLOOR_ASPECT FLOOR_CORE_MARGIN FLOOR_HALO \
   FLOOR_PIN_CHANNEL FLOOR_WEST_STRIP FLOOR_EAST_STRIP FLOOR_VOTE_CHANNEL FLOOR_CELL_TABLE \
@@ -116,4 +126,5 @@ export DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS SYN
   PLACE_TIMING_MODES PLACE_TIMING_GATED PLACE_WNS_TARGET \
   CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_HOLD_CELLS \
   CTS_MACRO_BUFFER CTS_HOLD_MARGIN HOLD_TEST_MODES \
-  ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_TIME_LIMIT ROUTE_FILL_CELLS FINAL_DIR
+  ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_TIME_LIMIT ROUTE_FILL_CELLS FINAL_DIR \
+  ECO_MOVES ECO_SETUP_MARGIN

@@ -22,3 +22,10 @@ report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full_cl
   -fields {slew capacitance fanout input_pin} -digits 1 > $report
 report_checks -path_delay max -group_path_count 50 -sort_by_slack -format end -digits 1 >> $report
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end -digits 1 >> $report
+
+# the sign-off timer's setup endpoints within 75 ps of failing, for the histogram by unit
+# (flow/slack_histogram.py)
+if {[string match *-signoff $name]} {
+  report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 75 -format end \
+    -digits 1 > $out/place_timing_$name.ends
+}

@@ -4,10 +4,12 @@
 Usage: run_table.py LAYOUT_DIR TABLE STAGE...
 
 Setup figures are the slow corner's and hold the fast corner's, both in ps. Overflow and router
-violations count from global routing on, and are empty before it.
+violations count from global routing on, and are empty before it. The modes are the flow's timing modes,
+PLACE_TIMING_MODES in the environment (flow/flow.mk).
 """
 
 import csv
+import os
 import re
 import sys
 from datetime import datetime, timezone
@@ -50,7 +52,10 @@ def main(arguments):
         print(__doc__)
         return 2
     layout, table, stages = Path(arguments[0]), Path(arguments[1]), arguments[2:]
-    modes = ["func", "mbist", "shift", "capture"]
+    modes = os.environ.get("PLACE_TIMING_MODES", "").split()
+    if not modes:
+        print("run table: PLACE_TIMING_MODES names no mode")
+        return 1
     stamp = datetime.now(timezone.utc).strftime("%Y-%m-%dT%H:%M")
     rows = []
     try:

@@ -40,3 +40,9 @@ report_checks -path_delay $side -group_path_count 3 -sort_by_slack -format full_
   -fields {slew capacitance fanout input_pin} -digits 1 > $out.rpt
 report_checks -path_delay $side -group_path_count 50 -sort_by_slack -format end -digits 1 >> $out.rpt
 report_clock_skew -digits 1 >> $out.rpt
+
+# every setup endpoint within 75 ps of failing, for the histogram by unit (flow/slack_histogram.py)
+if {$corner eq "slow"} {
+  report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 75 -format end \
+    -digits 1 > $out.ends
+}

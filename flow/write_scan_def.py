@@ -104,23 +104,50 @@ def read_tap(path):
     return {"instructions": instructions, "length": length, "capture": capture_value, "scan": selects.group(1)}
 
 
-def read_sdc(path, seen=None):
-    """Clocks (port, period, edges) and port case values of an SDC file, through the files it sources from the project."""
+def read_sdc(path, seen=None, variables=None):
+    """Clocks (port, period, edges) and port case values of an SDC file, through the files it sources from the project.
+
+    Numeric variables are followed where the constraints set them: 'set NAME NUMBER', a default inside
+    'if {![info exists NAME]} { ... }', and 'unset NAME'; '$NAME' may then stand for a clock's period."""
     path = Path(path)
     if not path.is_file():
         raise SetupError(f"{path} does not exist")
     seen = set() if seen is None else seen
+    variables = {} if variables is None else variables
     seen.add(path.resolve())
     clocks = {}
     cases = {}
+    default_for = None
     for line in path.read_text().splitlines():
         words = line.split("#")[0].split()
         if not words:
             continue
+        text = " ".join(words)
+        condition = re.fullmatch(r"if \{!\[info exists (\w+)\]\} \{", text)
+        if condition:
+            default_for = condition.group(1)
+            continue
+        if default_for is not None and text == "}":
+            default_for = None
+            continue
+        assignment = re.fullmatch(r"set (\w+) ([\d.]+)", text)
+        if assignment:
+            name, value = assignment.groups()
+            if default_for is not None and name != default_for:
+                raise SetupError(f"{path}: a default of {default_for} sets {name}")
+            if default_for is None or name not in variables:
+                variables[name] = value
+            continue
+        if default_for is not None:
+            raise SetupError(f"{path}: not understood inside a default: {line.strip()}")
+        if words[0] == "unset" and len(words) == 2:
+            variables.pop(words[1], None)
+            continue
+        words = [re.sub(r"^\$(\w+)$", lambda m: variables.get(m.group(1), m.group(0)), word) for word in words]
         if words[0] == "source" and len(words) == 2 and not Path(words[1]).is_absolute():
             included = Path(words[1])
             if included.resolve() not in seen:
-                more_clocks, more_cases = read_sdc(included, seen)
+                more_clocks, more_cases = read_sdc(included, seen, variables)
                 clocks.update(more_clocks)
                 cases.update(more_cases)
         elif words[0] == "create_clock":

@@ -3,7 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: flow synth floorplan scan place cts global-route route scan-chains place-timing check-floorplan pictures clean-flow handoff FORCE
+.PHONY: flow synth floorplan scan place cts global-route route eco scan-chains place-timing check-floorplan pictures clean-flow handoff FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -111,6 +111,26 @@ $(ROUTE_DB): $(STAMP_DIR)/route.sum
 	$(PNR_RUN) flow/route.tcl > $(LAYOUT_DIR)/route.log 2>&1 || (tail -20 $(LAYOUT_DIR)/route.log; exit 1)
 	@grep -A3 "^timing on extracted wires" $(LAYOUT_DIR)/route.log
 
+# The routed block's parasitics, extracted as the sign-off timer extracts them, for the ECO stage
+ROUTE_SPEF = $(LAYOUT_DIR)/route.spef
+$(ROUTE_SPEF): $(ROUTE_DB) flow/write_spef.tcl
+	HANDOFF_DEF=$(LAYOUT_DIR)/route.def HANDOFF_DIR=$(LAYOUT_DIR) HANDOFF_SPEF_NAMES=route \
+	  $(SIGNOFF_TIMER) flow/write_spef.tcl > $(LAYOUT_DIR)/route_spef.log 2>&1 || (tail -20 $(LAYOUT_DIR)/route_spef.log; exit 1)
+
+# ECO on the routed database: threshold swaps on the last setup misses, then the final views
+ECO_DB = $(LAYOUT_DIR)/eco.odb
+ECO_INPUTS = $(ROUTE_SPEF) flow/eco.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/test_modes.tcl $(wildcard constraints/*.sdc)
+ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_MOVES ECO_SETUP_MARGIN PLACE_DONT_USE
+$(STAMP_DIR)/eco.sum: $(ROUTE_SPEF) FORCE
+	@$(call stamp,$(LAYOUT_DIR)/route.def $(ECO_INPUTS),$(ECO_SETTINGS))
+
+eco: $(ECO_DB)
+$(ECO_DB): $(STAMP_DIR)/eco.sum
+	$(PNR_RUN) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 || (tail -20 $(LAYOUT_DIR)/eco.log; exit 1)
+	@grep -A3 "^timing on the routed block" $(LAYOUT_DIR)/eco.log
+	@grep -A3 "^timing after the ECO" $(LAYOUT_DIR)/eco.log
+	@grep "^eco:" $(LAYOUT_DIR)/eco.log
+
 # Timing after the clock tree and after routing in every mode, read by the sign-off timer one corner
 # a session: setup at the slow corner, hold at the fast one. Each stage adds its lines to the run table.
 STAGE_TIMING_CORNERS = slow fast
@@ -123,7 +143,7 @@ $(LAYOUT_DIR)/cts_timing_%.tsv: $(CTS_DB) flow/stage_timing.tcl $(wildcard const
 	TIMING_PARASITICS=placement TIMING_OUT=$(basename $@) $(SIGNOFF_TIMER) flow/stage_timing.tcl \
 	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
 
-$(LAYOUT_DIR)/route_timing_%.tsv: $(ROUTE_DB) flow/stage_timing.tcl $(wildcard constraints/*.sdc)
+$(LAYOUT_DIR)/route_timing_%.tsv: $(ECO_DB) flow/stage_timing.tcl $(wildcard constraints/*.sdc)
 	TIMING_DEF=$(FINAL_DEF) TIMING_MODE=$(firstword $(subst -, ,$*)) TIMING_CORNER=$(lastword $(subst -, ,$*)) \
 	TIMING_PARASITICS=extracted TIMING_OUT=$(basename $@) $(SIGNOFF_TIMER) flow/stage_timing.tcl \
 	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
@@ -146,7 +166,7 @@ space := $(empty) $(empty)
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 .PHONY: gds
 gds: $(GDS_FILE)
-$(GDS_FILE): $(ROUTE_DB) flow/gds.py
+$(GDS_FILE): $(ECO_DB) flow/gds.py
 	python3 flow/gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --black-box '^($(subst $(space),|,$(MACROS)))$$' \
 	  --out $(FINAL_DIR)/$(DESIGN).new.gds > $(FINAL_DIR)/gds.log 2>&1 || (cat $(FINAL_DIR)/gds.log; exit 1)
@@ -201,7 +221,7 @@ $(BUILD_DIR)/%.png: $(STAMP_DIR)/picture_%.sum
 	  || (tail -20 $(LAYOUT_DIR)/$*_picture.log; exit 1)
 
 # the routed layout's power grid below M9, over the memories and cells
-$(STAMP_DIR)/picture_grid.sum: $(ROUTE_DB) flow/picture.tcl FORCE
+$(STAMP_DIR)/picture_grid.sum: $(ECO_DB) flow/picture.tcl FORCE
 	@$(call stamp,$(FINAL_DEF) flow/picture.tcl,CELL_LEFS MACRO_LEFS TECH_LEF)
 
 $(BUILD_DIR)/grid.png: $(STAMP_DIR)/picture_grid.sum
@@ -220,7 +240,7 @@ POWER_SOURCES = $(LAYOUT_DIR)/power_sources.toml
 $(POWER_SOURCES): $(FLOORPLAN_DB) flow/power_sources.py
 	python3 flow/power_sources.py $(LAYOUT_DIR)/floorplan.def $@
 
-$(FINAL_DEF): $(ROUTE_DB)
+$(FINAL_DEF): $(ECO_DB)
 	@test -f $@
 
 # Drop of one rail on a layout, for sizing the grid: the instance power of a sign-off power run with
@@ -266,11 +286,11 @@ include tools/sim.mk
 include sim/sim.mk
 include flow/handoff.mk
 
-# The test command of every landing: the model's self-test, the RTL checks of the sign-off command
-# (bench and mutants), the flow at full size through routing and GDS with its floorplan, scan and
-# routed checks, the equivalence of the routed netlist to the RTL, and the early sign-off run on the
-# placed DEF.
-SIGNOFF_CONFIG = signoff/sftd.toml
+# The test command of every landing: the model's self-test and the RTL proofs, the RTL checks of the
+# sign-off command (bench and mutants) for both speed grades, the flow at full size through routing, the
+# ECO and GDS with its floorplan, scan and routed checks, the equivalence of the routed netlist to the
+# RTL, and the early sign-off run of both grades on the placed DEF.
+SIGNOFF_CONFIGS = signoff/sftd.toml signoff/sftd_1500.toml
 SIGNOFF_CORES = 8
 SIGNOFF_FUNCTION_CORES = $(SIGNOFF_CORES)
 .PHONY: test test-model test-function test-layout test-early signoff
@@ -286,21 +306,30 @@ test-layout: flow $(POWER_SOURCES) check-routed equiv-layout
 test-model:
 	python3 -m pytest -q tests
 
+# one grade after the other, each in its own folder
 test-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_FUNCTION_CORES) --out build/signoff/function
+	@status=0; for config in $(SIGNOFF_CONFIGS); do name=$$(basename $$config .toml); \
+	  signoff run $$config --only lock,design,bench,mutants -j $(SIGNOFF_FUNCTION_CORES) \
+	    --out build/signoff/function_$$name || status=1; done; exit $$status
 
 test-early: $(PLACE_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early
+	@status=0; for config in $(SIGNOFF_CONFIGS); do name=$$(basename $$config .toml); \
+	  signoff run $$config --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early_$$name \
+	    || status=1; done; exit $$status
 
 # Every stage, the hand-off views, the project's own checks and simulations, then the whole sign-off
-# run alone and the checks that read its figures. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+# run of each grade alone, one after the other, and the checks that read their figures.
+# SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_INPUTS = flow $(POWER_SOURCES) check-routed handoff bist-description sim sim-self-test equiv-layout \
   equiv-self-test
 .PHONY: signoff-inputs
 signoff:
 	$(MAKE) --no-print-directory -j 4 signoff-inputs
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory check-targets BENCH_REPORT=build/signoff/sftd/report.json
+	@status=0; for config in $(SIGNOFF_CONFIGS); do echo "signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
+	  signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do name=$$(basename $$config .toml); \
+	  $(MAKE) --no-print-directory check-targets BENCH_REPORT=build/signoff/$$name/report.json || status=1; done; \
+	exit $$status
 
 signoff-inputs: $(SIGNOFF_INPUTS)

@@ -8,14 +8,17 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 # the routed layout, as the route stage leaves it
 FINAL_DB = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN).v
-$(FINAL_DB) $(FINAL_NETLIST): $(ROUTE_DB)
+$(FINAL_DB) $(FINAL_NETLIST): $(ECO_DB)
 	@test -f $@
 
 # The top level lands its bumps on the M9 straps, so VDD and VSS are pins there and every
 # routing layer below is blocked.
 HANDOFF_SUPPLY_LAYER = M9
-HANDOFF_MODES = func shift capture mbist
-HANDOFF_LIBERTY_MODE = func
+# the modes of both speed grades; the 1.5 GHz grade's functional and BIST modes end in _1500, and its
+# scan modes are the 1.35 GHz grade's
+HANDOFF_MODES = func shift capture mbist func_1500 mbist_1500
+# timing models: the functional and BIST modes of each grade and scan shift, at both corners
+HANDOFF_LIBERTY_MODES = func mbist shift func_1500 mbist_1500
 HANDOFF_LIBERTY_CORNERS = slow fast
 HANDOFF_SPEF_CORNERS = slow typical fast
 TYPICAL_LIBS = $(foreach vt,L R SL,$(subst _SS_,_TT_,$(call vt_libs,$(vt)))) \
@@ -25,8 +28,8 @@ HANDOFF_LIBS_typical = $(TYPICAL_LIBS)
 HANDOFF_LIBS_fast = $(FAST_LIBS)
 
 HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN).lef
-HANDOFF_LIBERTY_PREFIX = $(DESIGN)_$(HANDOFF_LIBERTY_MODE)
-HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_LIBERTY_PREFIX)_$(corner).lib)
+HANDOFF_LIBERTY = $(foreach mode,$(HANDOFF_LIBERTY_MODES),$(foreach corner,$(HANDOFF_LIBERTY_CORNERS),\
+  $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_LVS_NETLIST = $(HANDOFF_DIR)/$(DESIGN)_physical.v
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
 HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
@@ -105,22 +108,27 @@ $(HANDOFF_WORK)/sdc_%.ok: $(HANDOFF_DIR)/$(DESIGN)_%.sdc $(HANDOFF_SPEF) $(FINAL
 	@grep "^check_sdc" $(HANDOFF_WORK)/check_sdc_$*.log
 	@touch $@
 
-# Timing models in the functional mode, one corner a session, from the delivered SDC
-handoff-liberty: $(HANDOFF_LIBERTY) $(HANDOFF_WORK)/liberty.ok
-LIBERTY_VIEW_SDC = $(HANDOFF_DIR)/$(HANDOFF_LIBERTY_PREFIX).sdc
-LIBERTY_VIEW_INPUTS = $(HANDOFF_STAMPS)/spef.sum $(LIBERTY_VIEW_SDC) flow/write_liberty.tcl flow/handoff_common.tcl
-$(HANDOFF_STAMPS)/liberty_%.sum: $(LIBERTY_VIEW_SDC) $(HANDOFF_SPEF) FORCE
-	@$(call stamp,$(LIBERTY_VIEW_INPUTS),SIGNOFF_TIMER $(KIT_SETTINGS) HANDOFF_LIBS_$*)
+# Timing models of each mode, one corner a session, from the mode's delivered SDC, and each mode's pair
+# read back once
+handoff-liberty: $(HANDOFF_LIBERTY) $(foreach mode,$(HANDOFF_LIBERTY_MODES),$(HANDOFF_WORK)/liberty_$(mode).ok)
 
-$(HANDOFF_DIR)/$(HANDOFF_LIBERTY_PREFIX)_%.lib: $(HANDOFF_STAMPS)/liberty_%.sum
-	HANDOFF_CORNER=$* HANDOFF_MODE=$(HANDOFF_LIBERTY_MODE) HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_DEF=$(FINAL_DEF) \
-	HANDOFF_SDC=$(LIBERTY_VIEW_SDC) HANDOFF_LIBERTY=$@ HANDOFF_DIR=$(HANDOFF_DIR) \
-	HANDOFF_WORK=$(HANDOFF_WORK) $(SIGNOFF_TIMER) flow/write_liberty.tcl $(call logged,liberty_$*)
+define liberty_rules
+$$(HANDOFF_STAMPS)/liberty_$(1)_$(2).sum: $$(HANDOFF_DIR)/$$(DESIGN)_$(1).sdc $$(HANDOFF_SPEF) FORCE
+	@$$(call stamp,$$(HANDOFF_STAMPS)/spef.sum $$(HANDOFF_DIR)/$$(DESIGN)_$(1).sdc flow/write_liberty.tcl \
+	  flow/handoff_common.tcl,SIGNOFF_TIMER $$(KIT_SETTINGS) HANDOFF_LIBS_$(2))
 
-$(HANDOFF_WORK)/liberty.ok: $(HANDOFF_LIBERTY) $(HANDOFF_LEF) $(FINAL_NETLIST) flow/check_liberty.tcl \
-  flow/handoff_common.tcl
+$$(HANDOFF_DIR)/$$(DESIGN)_$(1)_$(2).lib: $$(HANDOFF_STAMPS)/liberty_$(1)_$(2).sum
+	HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_DEF=$$(FINAL_DEF) \
+	HANDOFF_SDC=$$(HANDOFF_DIR)/$$(DESIGN)_$(1).sdc HANDOFF_LIBERTY=$$@ HANDOFF_DIR=$$(HANDOFF_DIR) \
+	HANDOFF_WORK=$$(HANDOFF_WORK) $$(SIGNOFF_TIMER) flow/write_liberty.tcl $$(call logged,liberty_$(1)_$(2))
+endef
+$(foreach mode,$(HANDOFF_LIBERTY_MODES),$(foreach corner,$(HANDOFF_LIBERTY_CORNERS),\
+  $(eval $(call liberty_rules,$(mode),$(corner)))))
+
+$(HANDOFF_WORK)/liberty_%.ok: $(HANDOFF_LEF) $(FINAL_NETLIST) flow/check_liberty.tcl flow/handoff_common.tcl \
+  $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_%_$(corner).lib)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_NETLIST=$(FINAL_NETLIST) \
-	HANDOFF_LIBERTY_PREFIX=$(HANDOFF_LIBERTY_PREFIX) HANDOFF_LIBERTY_CORNERS="$(HANDOFF_LIBERTY_CORNERS)" \
-	$(SIGNOFF_TIMER) flow/check_liberty.tcl $(call logged,check_liberty)
-	@grep "^check_liberty" $(HANDOFF_WORK)/check_liberty.log
+	HANDOFF_LIBERTY_PREFIX=$(DESIGN)_$* HANDOFF_LIBERTY_CORNERS="$(HANDOFF_LIBERTY_CORNERS)" \
+	$(SIGNOFF_TIMER) flow/check_liberty.tcl $(call logged,check_liberty_$*)
+	@grep "^check_liberty" $(HANDOFF_WORK)/check_liberty_$*.log
 	@touch $@

@@ -22,13 +22,9 @@ filler_placement $env(ROUTE_FILL_CELLS)
 global_connect
 check_placement
 
-# The views are written ahead of extraction, which drops the router's patches.
+# The views are written ahead of extraction, which drops the router's patches. The ECO stage
+# (flow/eco.tcl) writes the final views from them.
 write_checkpoint_files route
-set final $env(FINAL_DIR)
-file mkdir $final
-write_db $final/$env(DESIGN).odb
-write_def $final/$env(DESIGN).def
-write_verilog -remove_cells $env(ROUTE_FILL_CELLS) $final/$env(DESIGN).v
 report_design_area
 
 # timing on extracted wires at both corners

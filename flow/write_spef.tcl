@@ -14,6 +14,13 @@ read_def $env(HANDOFF_DEF)
 # RC model, so every corner gets the same extraction.
 source $env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner $env(HANDOFF_SPEF_CORNERS) {
-  write_spef $env(HANDOFF_DIR)/$env(DESIGN)_$corner.spef
+# one file a hand-off corner (HANDOFF_SPEF_CORNERS), or files of given names (HANDOFF_SPEF_NAMES)
+if {[info exists env(HANDOFF_SPEF_NAMES)]} {
+  foreach name $env(HANDOFF_SPEF_NAMES) {
+    write_spef $env(HANDOFF_DIR)/$name.spef
+  }
+} else {
+  foreach corner $env(HANDOFF_SPEF_CORNERS) {
+    write_spef $env(HANDOFF_DIR)/$env(DESIGN)_$corner.spef
+  }
 }

@@ -251,3 +251,74 @@ built again from it.
      - The interface specification asks for pulses at least 1,024 ``clk`` cycles apart, far below the 10 ms
        frame of the real signal.
      - bench run apb_coef (pulses four instants apart)
+
+The 1.5 GHz grade
+=================
+
+Two findings came with the plan for the faster grade (DR-14, DR-15). The changes for it, the lane decision and
+the fast grade's workload were then reviewed before sign-off by a reviewer who had no part in them, from the
+requirements and the changes alone. The review worked the report queue's cases by hand and in a simulation of
+the released and changed queues side by side against a four-entry FIFO model (200,000 random cycles), and
+drove the full-scale and DR-15 product patterns through a lane group. Findings that showed no fault (the
+queue's function, the lanes' range, reset and scan) are left out of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - The bench plays each case's strobe gaps in ``clk`` cycles. The workload holds gaps of 351 and 352 with
+       ``PHASE_SCALE`` 2983, so run with ``clk`` at 666.7 ps it plays 4.27 Msps, and the fast grade's own
+       settings would never run.
+     - high
+     - The fast grade has its own case set (``tests/cases/1500``), with the workload at 390 and 391 cycles an
+       instant, ``PHASE_SCALE`` 2684 and the frame reference 196 cycles after its strobe, and its own design
+       file runs it with ``clk`` at 666.7 ps. Real-time strobes then put every new LTE cell's report 362 cycles
+       after its strobe, after the sweep, where no power window exists, so the workload's first cell is
+       already held by the tracker at row 44 and reports 150 cycles after its strobe
+     - bench run workload of ``sftd_1500``: search load 49.16%, power window in the sweep of instant 569
+   * - DR-15
+     - In carry-save form a lane with products -1 at tap 14, +1 at tap 15 and 0 after ends with
+       ``S = C = 0x20000``. That is 0 modulo 2^18, but -262,144 if each word is sign-extended into the group
+       sum, and a false peak follows.
+     - high
+     - The lane keeps its resolved 18-bit accumulator, so no redundant form reaches the tree (specification,
+       section Speed grades). A lane sums at most 65,536 in magnitude and never wraps.
+     - the lane and group RTL are release 1.0's, covered by its bench, mutants and equivalence; the review
+       drove this pattern through a group in simulation
+   * - R-2
+     - The report queue restructured so that ``rpt_ready`` picks between precomputed next values came out of
+       synthesis with enable flip-flops and 5 to 11 cells from ``rpt_ready`` (4 to 10 before). The routed
+       path still missed by 49 ps, and 86 ps of it were two hold delay cells.
+     - high
+     - The change was withdrawn. The ECO stage swaps the delay cell at the input for a buffer of the same
+       footprint
+     - run flow-1500-2, routed timing and the ECO; sign-off of ``sftd_1500``, check slack
+   * - R-4
+     - A report made while the queue is full is kept, not dropped, when ``rpt_ready`` takes the head in the
+       same cycle. The interface specification gave only the drop.
+     - low
+     - The interface specification gives this outcome (sections Reports and the table of meetings)
+     - no bench run: the locked bench holds ``rpt_ready`` low and then high, so it never makes this meeting
+   * - R-7
+     - The lane decision cited runs that had no record, and a finding (DR-15) that the review table lacked.
+     - medium
+     - Run records lane-synth, flow-1500-1 and flow-1500-2, and this section
+     - runs/
+   * - R-8
+     - A carry-save form with 21-bit words, which needs no resolving add in the lane, was not weighed.
+     - low
+     - The specification names it with its cost: six more flip-flops a lane and a first tree level of 16 words
+     - run lane-synth (by arithmetic, not synthesized)
+   * - R-9
+     - The fast workload's preload row was not explained, and the peak-power window of the fast grade now rests
+       on that preloaded cell.
+     - low
+     - The case generator gives the range of rows that work (15 to 72) and why, and this table names the
+       dependence
+     - bench run workload of ``sftd_1500``, whose power-window checks fail if the report leaves the window

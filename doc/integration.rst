@@ -71,8 +71,9 @@ team shares the 3% at 1.25 times peak between the levels.
 Clocks and resets
 =================
 
-``clk`` runs at 1.35 GHz, ``pclk`` at 100 MHz and ``tck`` at 25 MHz, all three asynchronous to each other. In
-scan shift and capture, ``clk`` and ``pclk`` must come from one tester source with the same 10 ns waveform.
+``clk`` runs at 1.35 GHz or, in the fast grade, at 1.5 GHz. ``pclk`` runs at 100 MHz and ``tck`` at 25 MHz, and
+all three are asynchronous to each other. Both grades are one layout, signed off at each clock, with the same
+port budgets in ns. In scan shift and capture, ``clk`` and ``pclk`` must come from one tester source with the same 10 ns waveform.
 
 Hold ``rst_n`` and ``presetn`` low for at least 64 ``clk`` periods and 6 ``pclk`` periods with both clocks
 running, which is 60 ns at nominal clocks. ``trst_n`` needs 10 ns and no ``tck``. The interface specification,
@@ -121,8 +122,8 @@ West inputs
 
 The front end drives ``smp_in_valid`` for one ``clk`` cycle per sample instant, with the four streams on
 ``smp_in_data``. The input delay budget is 300 ps, and the inputs end at registers beside the west pins, so the
-front end should abut the west edge. At 3.84 Msps strobes come every 351 or 352 cycles. They must never come
-closer than 200 cycles.
+front end should abut the west edge. At 3.84 Msps strobes come every 351 or 352 cycles at 1.35 GHz and every
+390 or 391 cycles at 1.5 GHz. They must never come closer than 200 cycles.
 
 ``frame_ref`` is a one-cycle pulse, synchronous to ``clk``, at the local 10 ms boundary. It may fall at any
 cycle between strobes, and the block measures its phase to 1/16 sample. Pulses must come at most 45,055
@@ -177,7 +178,8 @@ A testbench can run shorter frames and faster strobes than the real signal. The 
 settings:
 
 * ``PHASE_SCALE`` must be round(2^20 / g) for strobes ``g`` cycles apart, so that the phase of ``frame_ref``
-  becomes 1/16 sample (2983 for 351.5625 cycles, 5243 for 200 cycles).
+  becomes 1/16 sample: 2983 at 1.35 GHz (351.5625 cycles), 2684 at 1.5 GHz (390.625 cycles), 5243 for 200
+  cycles. The reset value, 2983, suits the 1.35 GHz grade, so the fast grade's software writes 2684.
 * ``FRAME_LEN`` must equal the number of instants between ``frame_ref`` pulses, even and from 2400 to 40,000.
   The cell positions within a frame (``d0`` of the specification, section Frame offset) do not scale with it,
   and the reported offset is taken modulo ``16 x FRAME_LEN``.
@@ -197,16 +199,21 @@ random in that cycle. The assertions are for simulation only, and the project's 
 Using the constraints and timing models at the top
 ===================================================
 
-``make handoff`` writes one SDC for each mode (``build/sftd/handoff/sftd_func.sdc`` and so on). Each is
+``make handoff`` writes one SDC for each mode of each grade (``build/sftd/handoff/sftd_func.sdc``,
+``sftd_mbist.sdc``, ``sftd_shift.sdc`` and ``sftd_capture.sdc`` at 1.35 GHz, and ``sftd_func_1500.sdc`` and
+``sftd_mbist_1500.sdc`` at 1.5 GHz, whose scan modes are the same). Each is
 self-contained: clocks, port delays, drivers and loads, exceptions and case analysis are written out, and the
 port delays refer to a fixed register at the clock tree's mean arrival. It reads on the final netlist with no
 unmatched object. The written reasons for each exception are only in the project's own constraints.
 
-The Liberty models ``sftd_func_slow.lib`` and ``sftd_func_fast.lib`` time the block in ``func`` at SS and FF.
-Each was written in a session that loaded only its corner, from constraints without driving cells, so the fast
-model keeps the fast clock-to-output for hold at the top. Input setup and hold are single values, reset and
-scan inputs have no hold arcs, and ``scan_en`` is held low. For test modes, time the top flat with the
-block's netlist and SPEF.
+The Liberty models ``sftd_MODE_slow.lib`` and ``sftd_MODE_fast.lib`` time the block at SS and FF in ``func``,
+``mbist`` and ``shift`` at 1.35 GHz and in ``func_1500`` and ``mbist_1500`` at 1.5 GHz. Each was written in a
+session that loaded only its corner, from the mode's delivered SDC without driving cells, so the fast model
+keeps the fast clock-to-output for hold at the top, and each mode's pair was read back around a small top.
+Input setup and hold are single values. A model holds the case analysis of its mode: ``scan_en`` low in
+``func`` and ``mbist``, high in ``shift``, where the chains run from ``scan_in`` to ``scan_out`` on the shift
+clock. A reset input has no hold arc where its mode's constraints free it of hold checks. Scan capture has no model
+of its own, so time it flat with the block's netlist and SPEF.
 
 The SPEF files (``sftd_slow.spef``, ``sftd_typical.spef``, ``sftd_fast.spef``) differ only in their date
 lines, because the kit holds one RC model. They are extracted with the kit's rules and via resistances, as

@@ -117,9 +117,9 @@ Ports
 Samples and forwarding
 ======================
 
-The front end presents one strobe per sample instant with the 96-bit word of all four streams. Strobes come
-every 351 or 352 cycles at 3.84 Msps, and may come as close as 200 cycles apart, since a correlation sweep
-takes 192 cycles. The first strobe after a core reset is instant 0, and each later strobe adds one to a 16-bit
+The front end presents one strobe per sample instant with the 96-bit word of all four streams. At 3.84 Msps
+strobes come every 351 or 352 cycles with ``clk`` at 1.35 GHz, and every 390 or 391 cycles at 1.5 GHz. They
+may come as close as 200 cycles apart, since a correlation sweep takes 192 cycles. The first strobe after a core reset is instant 0, and each later strobe adds one to a 16-bit
 instant index.
 
 Each strobe is forwarded as a one-cycle ``fwd_valid`` pulse with the scaled word. A strobe sampled at rising
@@ -147,7 +147,8 @@ Reports
 A report is offered on ``rpt_valid`` with ``rpt_data`` and taken in a cycle in which ``rpt_ready`` is 1.
 ``rpt_valid`` and ``rpt_data`` hold until then. ``rpt_ready`` may stay low for any time. The tracker does not
 wait for it and keeps measuring and voting. Reports wait in a queue of four, and a report made while the queue
-is full is dropped and counted in ``CNT_RPT_DROP``. Every vote whose winner has at least ``VOTE.vote_min``
+is full is dropped and counted in ``CNT_RPT_DROP``, unless the head is taken in the same cycle, which frees the
+entry that the new report takes. Every vote whose winner has at least ``VOTE.vote_min``
 votes makes a report, so with the reset value of 1 each measurement gives one.
 
 
@@ -273,7 +274,7 @@ with ``apb_slverr``. Bits not listed read as 0 and ignore writes.
    * - 0x010
      - PHASE_SCALE
      - RW
-     - ``[15:0]`` [2983], round(2^20 / cycles between strobes)
+     - ``[15:0]`` [2983], round(2^20 / cycles between strobes): 2983 at 1.35 GHz, 2684 at 1.5 GHz
    * - 0x014
      - THRESHOLD
      - RW
@@ -406,7 +407,8 @@ Requests that meet
    * - ``CNT_CLEAR`` and a counter increment in one cycle
      - The increment is counted or lost (order free). Every increment after the clear is counted
    * - A report when the report queue is full
-     - Dropped and counted in ``CNT_RPT_DROP``. The report on ``rpt_data`` stays unchanged
+     - Dropped and counted in ``CNT_RPT_DROP``. The report on ``rpt_data`` stays unchanged. If ``rpt_ready``
+       takes the head in that cycle, the new report is kept as the last entry and nothing is counted
    * - A peak when the peak queue (8) is full
      - Dropped and counted in ``CNT_PEAK_DROP``
    * - A candidate at a full queue region

@@ -10,7 +10,8 @@ interpolated to 1/16 sample, the ID detector transforms the secondary sync symbo
 with a 256-point FFT to find the cell identity and the half frame, and the tracker keeps 256 cells, votes over
 their last 16 measurements and reports each cell's frame start on the east edge.
 
-The block is one flat ASAP7 partition with top module ``sftd``. It runs at 1.35 GHz, holds about 80,000 cells
+The block is one flat ASAP7 partition with top module ``sftd``. One layout serves two speed grades, with ``clk``
+at 1.35 GHz or at 1.5 GHz (section Speed grades). It holds about 80,000 cells
 and 21 SRAM macros, and has production scan, memory BIST and an IEEE 1149.1 TAP. What is seen at the ports and
 registers, and the outcome wherever two requests meet, is given in the interface specification. This document
 is the plan with its numerics, floorplan and clocking.
@@ -20,7 +21,8 @@ Data flow
 =========
 
 Each stream delivers 12-bit I/Q at 3.84 Msps, and the four streams share one strobe, so a sample instant
-carries one sample of each stream. At 1.35 GHz an instant lasts 1.35e9 / 3.84e6 = 351.5625 cycles. All
+carries one sample of each stream. At 1.35 GHz an instant lasts 1.35e9 / 3.84e6 = 351.5625 cycles, and at
+1.5 GHz 390.625 cycles. All
 timing inside the block is kept as an instant index (16 bits) with 4 fraction bits.
 
 .. list-table::
@@ -283,8 +285,11 @@ Frame offset
 last strobe before it (``ref_index``, where a strobe in the same cycle counts with phase 0) and the cycles since
 that strobe (``ref_phase``, 0 to 511, saturating), and converts them::
 
-    ref_frac = min(15, (ref_phase * PHASE_SCALE) >> 16)       PHASE_SCALE = 2983 = round(2^20 / 351.5625)
+    ref_frac = min(15, (ref_phase * PHASE_SCALE) >> 16)       PHASE_SCALE = round(2^20 / cycles an instant)
     ref16    = (16 * ref_index + ref_frac) mod 2^20
+
+``PHASE_SCALE`` is 2983 at 1.35 GHz (351.5625 cycles an instant) and 2684 at 1.5 GHz (390.625 cycles), where
+``ref_phase`` reaches 390 and ``ref_frac`` still stays within 15.
 
 The subtraction waits until the cell is identified, because only then is its half frame known::
 
@@ -454,9 +459,9 @@ Clocks and modes
      - Memory BIST
      - Domain
    * - ``clk``
-     - 740.7 ps (1.35 GHz)
+     - 740.7 ps (1.35 GHz) or 666.7 ps (1.5 GHz)
      - 10 ns
-     - 740.7 ps
+     - as functional
      - all datapath, registers, BIST
    * - ``pclk``
      - 10 ns
@@ -766,6 +771,94 @@ rest on the typical-only macro view are estimates.
 ``LANES`` is 32. The architecture accepts 8 to 32 in steps of eight after trial synthesis. Eight lanes take
 about 45% of the cells off, but the streams are then searched in turn.
 
+
+Speed grades
+============
+
+One layout, with one outline, pin plan, macro placement, floorplan and set of modes, is signed off twice: at
+1.35 GHz (configuration ``sftd``, ``clk`` at 740.7 ps) and at 1.5 GHz (``sftd_1500``, ``clk`` at 666.7 ps) in
+``func`` and ``mbist``. Scan shift and capture stay at 100 MHz, and ``pclk`` and ``tck`` are unchanged in both.
+Every port budget is given in ns and is the same in both grades, so at 1.5 GHz the west inputs keep about
+330 ps inside the block and the east outputs and ``rpt_ready`` about 260 ps. The layout is built against the
+1.5 GHz constraints. Every setup check of the 1.35 GHz grade then has 74 ps more, and its hold checks are the
+same.
+
+The block's function is the same in both grades. Only the cycles between strobes differ (351.5625 or
+390.625 an instant), with ``PHASE_SCALE`` at 2983 or 2684. The search load falls from 54.6% to 192 / 390.625 =
+49.2% at 1.5 GHz.
+
+Lane accumulate
+---------------
+
+Timed against 666.7 ps, the released layout misses setup by up to 62 ps at SS. Its worst path is a lane's
+accumulate, from a product register through the 18-bit sum into ``acc_q``. It is a chain of full-adder carries
+and then majority carries, because synthesis against 740.7 ps built a carry network just wide enough for that
+clock. The loop must stay one cycle long. The two forms considered are the following, with figures from
+synthesis of one lane at SS against each clock (run lane-synth, no wires):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Lane
+     - Resolved accumulator, 740.7 ps
+     - Resolved accumulator, 666.7 ps
+     - Carry-save accumulator, 666.7 ps
+   * - Cells, one lane
+     - 580
+     - 589
+     - 684
+   * - Flip-flops, one lane
+     - 108
+     - 108
+     - 144
+   * - Cell area, one lane
+     - 83.4 um2
+     - 84.2 um2
+     - 99.1 um2
+   * - Worst path in synthesis, slack
+     - a product, +1.4 ps
+     - a product, +0.2 ps; the accumulate loop +5.0 ps
+     - a product, +9.0 ps; the accumulate loop +144.6 ps
+   * - 32 lanes
+     - 18,560 cells, 3,456 flip-flops
+     - 18,848 cells, 3,456 flip-flops
+     - 21,888 cells, 4,608 flip-flops, and 64 resolving 18-bit adders
+
+The carry-save form keeps sum and carry words of 18 bits each and adds both products in a 4:2 compressor, so
+its loop is two full adders deep. It costs 36 flip-flops a lane (1,152 for 32 lanes), and every lane then needs
+an 18-bit resolving add, carry out dropped, before its value is sign-extended into the group tree (design review
+DR-15). That add would sit in front of the tree's first level, which already lies within 10 ps of the 666.7 ps
+clock after placement, so the tree would need a further register stage and the peak timing one cycle more.
+Sum and carry words kept at the tree's 21 bits would need no resolving add in the lane, but six more
+flip-flops a lane and a first tree level of 16 words instead of 8, and the same tree would then be too deep.
+
+The resolved accumulator is kept, and synthesis builds its carry network against the 1.5 GHz clock. In the
+placed layout of that synthesis (run flow-1500-2) the accumulators' worst setup slack is +13.2 ps, behind the
+lane products (+8.2 ps), ingest and the group trees, and after routing it is +27.9 ps, where the report queue
+(+2.1 ps), the ID detector and the lane products come first. The accumulate is then one limit among several,
+and the carry-save form would buy slack on one class of paths for 1,152 flip-flops, 64 adders and a cycle of
+peak latency. The lane RTL, its flip-flops and its cycle timing are the released ones.
+
+Report queue
+------------
+
+``rpt_ready`` is the one input that does not end at a register beside its pin: it decides whether the report
+queue pops, and so selects the next content of all 256 data flip-flops and the valid bits. With 370 ps of
+input delay it has about 260 ps inside the block at 1.5 GHz. Timed against 666.7 ps, the released layout misses
+on this path by 52 ps (run baseline-1500), and 86 ps of the routed path are two hold delay cells, one at the
+input and one before the flip-flop. Computing the queue's held and popped next values ahead of the pop does
+not shorten it, because synthesis rebuilds the data flip-flops with enables either way (run flow-1500-1), so
+the queue keeps its released logic. The ECO stage replaces the delay cell at the input with a buffer of the
+same footprint where hold allows, which closes the path.
+
+Closure at 1.5 GHz
+------------------
+
+The flow synthesizes, places and repairs against the 1.5 GHz constraints, and an ECO stage on the routed
+database ends the last setup misses by threshold swaps alone, which move no cell and no wire. SLVT stays
+within 35% of the cells. The drop budget is kept by the grid of release 1.0: its drop of 1.94% on VSS at
+170.1 mW (release-3), scaled by 1.5 / 1.35 for the dynamic power, gives about 2.16%, under the 2.4% at peak.
 
 Test access
 ===========

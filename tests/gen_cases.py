@@ -570,7 +570,9 @@ def workload_preload(case, first_pass):
     fixed time, so every report comes at one phase after its strobe. At 1.5 GHz a new LTE cell reports 362
     cycles after its strobe, after the sweep (which ends at 194), and the workload would find no power window
     inside a sweep. The tracker's scan of the cell table stops at the cell's row instead of reading all 256,
-    so this cell reports 150 cycles after its strobe, inside the sweep, while the next cell's job runs.
+    so this cell reports 150 cycles after its strobe, inside the sweep, while the next cell's job runs. Each
+    row earlier is a cycle earlier: rows from about 15 to 72 land in the bench's window (120 to 178 cycles
+    after the strobe is taken), and row 44 lies in its middle.
     """
     measured = {c.peak.stream: c.measurement for c in first_pass.candidates if c.measurement}
     cell = measured[0]

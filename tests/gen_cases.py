@@ -562,6 +562,16 @@ def alias_vote_preload(case, first_pass):
     return writes
 
 
+def known_cell(first_pass, stream, row):
+    """Table writes that put the cell measured on a stream at a row, with one measurement in slot 13 at the
+    cell's own offset and quality."""
+    measured = {c.peak.stream: c.measurement for c in first_pass.candidates if c.measurement}
+    cell = measured[stream]
+    writes = [(CELL_TABLE, row, cell_word(cell.key))]
+    writes += history_writes(row, [(cell.offset, cell.quality) if s == 13 else None for s in range(16)])
+    return writes
+
+
 def workload_preload(case, first_pass):
     """The 1.5 GHz workload's cell on stream 0, already held by the tracker at row 44 with one measurement in
     slot 13, at the cell's own offset.
@@ -574,12 +584,7 @@ def workload_preload(case, first_pass):
     row earlier is a cycle earlier: rows from about 15 to 72 land in the bench's window (120 to 178 cycles
     after the strobe is taken), and row 44 lies in its middle.
     """
-    measured = {c.peak.stream: c.measurement for c in first_pass.candidates if c.measurement}
-    cell = measured[0]
-    row = 44
-    writes = [(CELL_TABLE, row, cell_word(cell.key))]
-    writes += history_writes(row, [(cell.offset, cell.quality) if s == 13 else None for s in range(16)])
-    return writes
+    return known_cell(first_pass, stream=0, row=44)
 
 
 def apb_coef_preload(case, first_pass):
@@ -588,12 +593,7 @@ def apb_coef_preload(case, first_pass):
     The twelve period starts of the burst clear slots 1 to 12 but not this one, so both measurements of the
     cell in period 12 count it. Slot 13 shares history bank 6 with slot 12, and each of them writes it back.
     """
-    measured = {c.peak.stream: c.measurement for c in first_pass.candidates if c.measurement}
-    cell = measured[1]
-    row = 3
-    writes = [(CELL_TABLE, row, cell_word(cell.key))]
-    writes += history_writes(row, [(cell.offset, cell.quality) if s == 13 else None for s in range(16)])
-    return writes
+    return known_cell(first_pass, stream=1, row=3)
 
 
 def main():

@@ -19,6 +19,12 @@ estimate_parasitics -placement
 repair_design {*}[layout_options placement_repair]
 repair_timing -setup
 detailed_placement
+
+# Legalization moves cells up to some 20 um where repair crowded them, so setup is repaired once more on the
+# legal placement.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 estimate_parasitics -placement

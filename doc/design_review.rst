@@ -260,7 +260,10 @@ the fast grade's workload were then reviewed before sign-off by a reviewer who h
 requirements and the changes alone. The review worked the report queue's cases by hand and in a simulation of
 the released and changed queues side by side against a four-entry FIFO model (200,000 random cycles), and
 drove the full-scale and DR-15 product patterns through a lane group. Findings that showed no fault (the
-queue's function, the lanes' range, reset and scan) are left out of the table.
+queue's function, the lanes' range, reset and scan) are left out of the table. The report queue that drives
+its port from registers (R-2) was reviewed again in the same way, with a random simulation of both queues
+against a FIFO model (ten seeds of 250,000 cycles, with resets in mid-traffic), which found no difference at
+the ports; its findings are R-10 to R-13.
 
 .. list-table::
    :header-rows: 1
@@ -296,9 +299,12 @@ queue's function, the lanes' range, reset and scan) are left out of the table.
        synthesis with enable flip-flops and 5 to 11 cells from ``rpt_ready`` (4 to 10 before). The routed
        path still missed by 49 ps, and 86 ps of it were two hold delay cells.
      - high
-     - The change was withdrawn. The ECO stage swaps the delay cell at the input for a buffer of the same
-       footprint
-     - run flow-1500-2, routed timing and the ECO; sign-off of ``sftd_1500``, check slack
+     - The change was withdrawn, and a layout of the released queue (run flow-1500-2) still missed by 0.4 ps
+       at sign-off after the ECO. The queue now drives the port from registers and shifts its entries one
+       cycle after a take, so ``rpt_ready`` reaches 68 flip-flops through one gate and a select
+       (specification, section Speed grades)
+     - the proof ``tests/formal/report_queue.sby`` of the ports against the released queue; run flow-1500-3;
+       sign-off of ``sftd_1500``, check slack
    * - R-4
      - A report made while the queue is full is kept, not dropped, when ``rpt_ready`` takes the head in the
        same cycle. The interface specification gave only the drop.
@@ -322,3 +328,29 @@ queue's function, the lanes' range, reset and scan) are left out of the table.
      - The case generator gives the range of rows that work (15 to 72) and why, and this table names the
        dependence
      - bench run workload of ``sftd_1500``, whose power-window checks fail if the report leaves the window
+   * - R-10
+     - While ``rpt_valid`` is 0, the new queue can show the word of a dropped report on ``rpt_data``, which the
+       released queue never does, and the interface specification did not say that the data is free then.
+     - low
+     - The interface specification says that ``rpt_data`` is undefined while ``rpt_valid`` is 0
+     - the proof compares data while a report is valid; the bench checks reports only while valid
+   * - R-11
+     - The queue's proof had one broken copy (the drop count) and compared the ports only after the reset had
+       been released.
+     - low
+     - A broken copy of the data path fails the proof too, and the proof compares the ports in every cycle
+       after the first
+     - ``tests/test_report_queue_proof.py``
+   * - R-12
+     - A first version drove ``rpt_data`` through a select whose control fanned out to about 270 loads inside
+       the 275 ps output budget, and left the east port without a register beside its pin.
+     - medium
+     - The port registers (``rpt_valid``, ``rpt_data``) take the select in front of them instead
+     - run flow-1500-3: every ``rpt_*`` output has over 75 ps to spare, and ``rpt_ready`` reaches the port
+       registers with +20.8 ps
+   * - R-13
+     - The text said that ``rpt_ready`` reaches no entry, while the fifth entry's valid bit is among the
+       68 flip-flops it reaches.
+     - low
+     - The specification lists the 68 flip-flops
+     - the specification, section Speed grades

@@ -145,7 +145,8 @@ Reports
 =======
 
 A report is offered on ``rpt_valid`` with ``rpt_data`` and taken in a cycle in which ``rpt_ready`` is 1.
-``rpt_valid`` and ``rpt_data`` hold until then. ``rpt_ready`` may stay low for any time. The tracker does not
+``rpt_valid`` and ``rpt_data`` hold until then. While ``rpt_valid`` is 0, ``rpt_data`` is undefined and may
+show an older or a dropped report. ``rpt_ready`` may stay low for any time. The tracker does not
 wait for it and keeps measuring and voting. Reports wait in a queue of four, and a report made while the queue
 is full is dropped and counted in ``CNT_RPT_DROP``, unless the head is taken in the same cycle, which frees the
 entry that the new report takes. Every vote whose winner has at least ``VOTE.vote_min``

@@ -843,14 +843,25 @@ peak latency. The lane RTL, its flip-flops and its cycle timing are the released
 Report queue
 ------------
 
-``rpt_ready`` is the one input that does not end at a register beside its pin: it decides whether the report
-queue pops, and so selects the next content of all 256 data flip-flops and the valid bits. With 370 ps of
-input delay it has about 260 ps inside the block at 1.5 GHz. Timed against 666.7 ps, the released layout misses
-on this path by 52 ps (run baseline-1500), and 86 ps of the routed path are two hold delay cells, one at the
-input and one before the flip-flop. Computing the queue's held and popped next values ahead of the pop does
-not shorten it, because synthesis rebuilds the data flip-flops with enables either way (run flow-1500-1), so
-the queue keeps its released logic. The ECO stage replaces the delay cell at the input with a buffer of the
-same footprint where hold allows, which closes the path.
+``rpt_ready`` is the one input that does not end at a register beside its pin. With 370 ps of input delay it
+has about 260 ps inside the block at 1.5 GHz. In the released queue it decides whether the entries shift, so it
+selects the next content of all 261 flip-flops through about eight levels of logic, and the routed path also
+carries a hold delay cell that serves the short paths between neighbouring entries. Timed against 666.7 ps,
+the released layout misses on this path by 52 ps (run baseline-1500), and a layout synthesized for 666.7 ps
+still misses by 0.4 ps at sign-off after the ECO (run flow-1500-2).
+
+The queue therefore takes ``rpt_ready`` into as few flip-flops as it can. The port is driven by registers
+(``rpt_valid``, ``rpt_data``). When the head is taken, ``rpt_ready`` sets a flag and picks the port registers'
+next value between two values that are ready from registered state: the current head with any push, and the
+entry behind it. The entries shift one cycle later, on the flag. A push that meets a full queue whose head is
+taken in the same cycle goes to a fifth entry, which that shift brings into the four. ``rpt_ready`` then
+reaches 68 flip-flops through one gate and the select (the port registers, the flag, the drop count and the
+fifth entry's valid bit) and no entry's data. The queue holds 392 flip-flops instead of 261.
+
+The queue's behaviour at its ports is unchanged in every cycle: valid flag, drop count, and the report data
+while a report is valid. A proof by property-directed reachability against the released text shows it
+(``tests/formal/report_queue.sby``, run by ``tests/test_report_queue_proof.py``, which also shows a broken
+copy failing the proof).
 
 Closure at 1.5 GHz
 ------------------

@@ -69,8 +69,15 @@ def reference(name):
     return f"dut.\\{name} "
 
 
-def prepare_cells(kit_dir, out_dir, instances, timed):
-    """Run-time copies of the kit's RVT models for every flavour, and empty modules for cells without pins."""
+# The scan flops' models check SI against the clock whatever SE holds. Where scan_en stays low, a chain
+# step from the other clock (through a lockup latch) moves SI at any time, so these unconditional checks
+# would report a deselected input. Those runs keep the models' checks of SI under SE high alone.
+UNSELECTED_SCAN_CHECK = re.compile(r"^\s*\$setuphold\s*\(posedge CLK,\s*(posedge|negedge) SI,")
+
+
+def prepare_cells(kit_dir, out_dir, instances, timed, scan_selected=True):
+    """Run-time copies of the kit's RVT models for every flavour, and empty modules for cells without pins.
+    With scan_selected False, the scan flops check SI only while SE is high."""
     sources = sorted(Path(kit_dir).glob("asap7sc7p5t_*_RVT_*.v"))
     if not sources:
         raise Failure(f"no cell models in {kit_dir}")
@@ -78,6 +85,7 @@ def prepare_cells(kit_dir, out_dir, instances, timed):
     cell_dir.mkdir(parents=True, exist_ok=True)
     modules = set()
     files = []
+    dropped = 0
     for flavour in FLAVOURS:
         for source in sources:
             text = source.read_text()
@@ -89,6 +97,9 @@ def prepare_cells(kit_dir, out_dir, instances, timed):
                     module = match.group(1)
                 if not timed and SEQUENTIAL.match(module) and re.match(r"\s*buf\s*\(", line):
                     line = line.replace("buf", f"buf #({CLOCK_TO_OUTPUT_NS})", 1)
+                if not scan_selected and module.startswith("SDF") and UNSELECTED_SCAN_CHECK.match(line):
+                    dropped += 1
+                    continue
                 lines.append(line)
             text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", "\n".join(lines) + "\n")
             modules.update(re.findall(r"^\s*module\s+(\w+)", text, re.M))
@@ -96,6 +107,8 @@ def prepare_cells(kit_dir, out_dir, instances, timed):
             target.write_text(text)
             files.append(target)
 
+    if timed and not scan_selected and dropped == 0:
+        raise Failure(f"no unconditional SI check found to leave out of the scan flop models in {kit_dir}")
     macro_models = sorted(MODEL_DIR.glob("*.sv"))
     modules.update(path.stem for path in macro_models)
     missing = {}
@@ -368,7 +381,7 @@ def run_simulation(test, netlist, out_dir, chains_path, plusargs, timeout, bist_
     instances = read_instances(netlist_text)
     if not re.search(r"^\s*module\s+sftd\b", netlist_text, re.M) or len(instances) < 1000:
         raise Failure(f"{netlist} holds no netlist of module sftd")
-    files = prepare_cells(setting("SIM_CELL_MODELS"), out_dir, instances, timing is not None)
+    files = prepare_cells(setting("SIM_CELL_MODELS"), out_dir, instances, timing is not None, test == "scan")
 
     include_dir = out_dir / "include"
     include_dir.mkdir(exist_ok=True)

@@ -312,10 +312,15 @@ test-function:
 	  signoff run $$config --only lock,design,bench,mutants -j $(SIGNOFF_FUNCTION_CORES) \
 	    --out build/signoff/function_$$name || status=1; done; exit $$status
 
+# the early runs of both grades side by side, four cores each
+SIGNOFF_EARLY_CORES = 4
+EARLY_RUNS = $(foreach config,$(SIGNOFF_CONFIGS),early-$(basename $(notdir $(config))))
+.PHONY: $(EARLY_RUNS)
 test-early: $(PLACE_DB)
-	@status=0; for config in $(SIGNOFF_CONFIGS); do name=$$(basename $$config .toml); \
-	  signoff run $$config --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_CORES) --out build/signoff/early_$$name \
-	    || status=1; done; exit $$status
+	$(MAKE) --no-print-directory -k -j 2 $(EARLY_RUNS)
+
+$(EARLY_RUNS): early-%: $(PLACE_DB)
+	signoff run signoff/$*.toml --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_EARLY_CORES) --out build/signoff/early_$*
 
 # Every stage, the hand-off views, the project's own checks and simulations, then the whole sign-off
 # run of each grade alone, one after the other, and the checks that read their figures.

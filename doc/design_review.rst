@@ -303,7 +303,7 @@ the ports; its findings are R-10 to R-13.
        at sign-off after the ECO. The queue now drives the port from registers and shifts its entries one
        cycle after a take, so ``rpt_ready`` reaches 68 flip-flops through one gate and a select
        (specification, section Speed grades)
-     - the proof ``tests/formal/report_queue.sby`` of the ports against the released queue; run flow-1500-3;
+     - the proof ``tests/formal/report_queue.sby`` of the ports against the released queue; run flow-1500-4;
        sign-off of ``sftd_1500``, check slack
    * - R-4
      - A report made while the queue is full is kept, not dropped, when ``rpt_ready`` takes the head in the
@@ -346,8 +346,8 @@ the ports; its findings are R-10 to R-13.
        the 275 ps output budget, and left the east port without a register beside its pin.
      - medium
      - The port registers (``rpt_valid``, ``rpt_data``) take the select in front of them instead
-     - run flow-1500-3: every ``rpt_*`` output has over 75 ps to spare, and ``rpt_ready`` reaches the port
-       registers with +20.8 ps
+     - run flow-1500-4: every ``rpt_*`` output has over 75 ps to spare, and ``rpt_ready`` reaches the port
+       registers with +11.0 ps
    * - R-13
      - The text said that ``rpt_ready`` reaches no entry, while the fifth entry's valid bit is among the
        68 flip-flops it reaches.

@@ -834,11 +834,12 @@ Sum and carry words kept at the tree's 21 bits would need no resolving add in th
 flip-flops a lane and a first tree level of 16 words instead of 8, and the same tree would then be too deep.
 
 The resolved accumulator is kept, and synthesis builds its carry network against the 1.5 GHz clock. In the
-placed layout of that synthesis (run flow-1500-2) the accumulators' worst setup slack is +13.2 ps, behind the
-lane products (+8.2 ps), ingest and the group trees, and after routing it is +27.9 ps, where the report queue
-(+2.1 ps), the ID detector and the lane products come first. The accumulate is then one limit among several,
-and the carry-save form would buy slack on one class of paths for 1,152 flip-flops, 64 adders and a cycle of
-peak latency. The lane RTL, its flip-flops and its cycle timing are the released ones.
+signed-off layout (run flow-1500-4) the accumulators' worst setup slack is +15.4 ps after placement, with the
+interpolation divider, the group trees and the lane products within 2.1 ps of it, and +19.4 ps after
+routing, where the report queue's input (+11.0 ps), the group trees and the ID detector come first. The
+accumulate is then one limit among several, and the carry-save form would buy slack on one class of paths for
+1,152 flip-flops, 64 adders and a cycle of peak latency. The lane RTL, its flip-flops and its cycle timing are
+the released ones.
 
 Report queue
 ------------

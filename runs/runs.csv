@@ -15,3 +15,9 @@ signoff-3,2026-12-26,67ce722,sign-off,75101,24830,8.6,11.7,0,9.0,0,0,whole run w
 release-2,2026-12-26,a1ca228,sign-off,75101,24830,8.6,11.7,0,9.0,0,0,make signoff with --release from a fresh clone and an empty build; SIGNOFF PASS 30 checks; record 21 of 21; 57 minutes
 route-6,2026-12-26,23306ea,routing,75101,24830,,11.7,0,9.0,0,0,layout tool's own commands behind procs in tools/; final DEF byte-identical to release-2's; flow reading
 release-3,2026-12-26,bae4945,sign-off,75101,24830,8.6,11.7,0,9.0,0,0,make signoff with --release from a fresh clone and an empty build; SIGNOFF PASS 30 checks; record 21 of 21; hand-off SPEF equal to sign-off's; 66 minutes
+baseline-1500,2026-12-26,76465d2,sign-off timer,75101,24830,,-62.3,-34011.9,9.0,0,0,release-3 layout (bae4945) timed against 666.7 ps; 1455 failing endpoints in func; histogram by unit in runs/2026-12-26-baseline-1500.rst
+lane-synth,2026-12-26,6dc1541,synthesis,589,84,,0.2,,,,,one lane alone at 666.7 ps; carry-save variant 684 cells and 144 flip-flops; runs/2026-12-26-lane-synth.rst
+flow-1500-1,2026-12-26,7294dc9,routing,,24950,,4.2,0,10.1,0,0,report queue with precomputed next values; routed -47.4 ps before the ECO's 9 threshold swaps
+flow-1500-2,2026-12-26,8b9afe6,routing,75790,24931,,2.1,0,4.8,0,0,release 1.0 RTL; sign-off slack check -0.4 ps on two rpt_ready endpoints
+flow-1500-3,2026-12-26,7ee6ba3,routing,78302,25103,,16.7,0,9.0,0,0,report queue with port registers; placed -47.5 ps after legalization stopped the flow; later stages run on
+flow-1500-4,2026-12-26,7c41976,routing,78302,25115,,11.0,0,9.3,0,0,setup repaired again after legalization; placed +15.4 ps; no ECO swap needed

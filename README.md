@@ -57,24 +57,28 @@ mutants survive the bench, none of which can show at the block's ports (`model/R
 
 ## Working with the repository
 
-The project needs the installed sign-off command `signoff` (configuration in `signoff/sftd.toml`, which includes
-the specification's locked limits `signoff/sftd.limits.toml`). Synthesis, place and route, simulation and
-equivalence run on the team's tools; all that names them is in `tools/` (see `tools/README.rst`).
+The project needs the installed sign-off command `signoff`. Each grade has its configuration:
+`signoff/sftd.toml` (1.35 GHz) and `signoff/sftd_1500.toml` (1.5 GHz), which include the specification's locked
+limits of their grade (`signoff/sftd.limits.toml`, `signoff/sftd_1500.limits.toml`) and the tables that both
+share (`signoff/sftd_common.toml`). Synthesis, place and route, simulation and equivalence run on the team's
+tools; all that names them is in `tools/` (see `tools/README.rst`).
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model self-test, `signoff run --only lock,design,bench,mutants` beside the flow at full size through routing and GDS with its floorplan, scan and routed checks, the equivalence of the routed netlist to the RTL, and `signoff run --early` on the placed DEF |
-| `make flow` | synthesis, floorplan, scan, placement, clock trees, global and detailed routing, GDS, their checks and pictures |
-| `make handoff` | the hand-off views, each read back by a tool that uses it |
-| `make signoff` | every stage from a clean checkout, the hand-off views, the netlist simulations and their self-tests, the equivalence checks, the whole `signoff run` and the project's target checks (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make test` | the test command: the model's self-test and the report queue's proof, `signoff run --only lock,design,bench,mutants` of both grades beside the flow at full size through routing, the ECO and GDS with its floorplan, scan and routed checks, the equivalence of the routed netlist to the RTL, and `signoff run --early` of both grades on the placed DEF |
+| `make flow` | synthesis, floorplan, scan, placement, clock trees, global and detailed routing, the ECO, GDS, their checks and pictures, all against the 1.5 GHz constraints |
+| `make handoff` | the hand-off views of both grades, each read back by a tool that uses it |
+| `make signoff` | every stage from a clean checkout, the hand-off views, the netlist simulations and their self-tests, the equivalence checks, the whole `signoff run` of each grade, one after the other, and the project's target checks (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make ir-study` | the static drop of one rail on a layout, for sizing the grid (`flow/ir_split.py` splits it by level) |
 | `python3 tests/gen_cases.py [--grade 1500]` | writes the bench's cases from the reference model: the 1.35 GHz grade's into `tests/cases/`, the 1.5 GHz grade's into `tests/cases/1500/` |
 
 `build/` holds every result and is never committed. A stage is redone when the content of its inputs changes.
 The block is flat, so there is no hierarchy to time flat. The hand-off views are built under `build/sftd/`:
-the routed database, DEF and GDS (`final/`), the LEF abstract, Liberty models of `func` at SS and FF, the netlist
-with physical cells, SPEF and one self-contained SDC a mode (`handoff/`), the scan description with its test
-setup (`scan/chains_final.txt`), the BIST description (`mbist/bist.txt`) and the netlist simulations (`sim/`).
+the routed database, DEF and GDS (`final/`); in `handoff/` the LEF abstract, Liberty models at SS and FF of
+`func`, `mbist` and `shift` at 1.35 GHz and of `func_1500` and `mbist_1500` at 1.5 GHz, the netlist with
+physical cells, SPEF, and one self-contained SDC for each of the six modes; the scan description with its
+test setup (`scan/chains_final.txt`), the BIST description (`mbist/bist.txt`) and the netlist simulations
+(`sim/`).
 
 ## Layout of the repository
 
@@ -83,11 +87,11 @@ setup (`scan/chains_final.txt`), the BIST description (`mbist/bist.txt`) and the
 | `doc/` | specification, interface, design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the macro models for simulation |
 | `model/` | the bit-accurate Python reference model |
-| `tests/` | the case generator, its generated cases and the model's self-test |
+| `tests/` | the case generator and its generated cases of both grades, the model's self-test, and the report queue's proof against release 1.0 (`tests/formal/`) |
 | `tb/` | the top-level testbench |
 | `sim/` | netlist simulations (scan shift, reset, BIST, with and without the layout's delays) and the project's target checks |
-| `constraints/` | one SDC per mode (`func`, `shift`, `capture`, `mbist`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS, hand-off and check scripts, and the flow's settings |
+| `constraints/` | one SDC per mode (`func`, `shift`, `capture`, `mbist`), and `func_1500`, `mbist_1500` for the 1.5 GHz grade |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS, hand-off and check scripts, and the flow's settings |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configuration, locked limits and drop-analysis feed points |
+| `signoff/` | sign-off configurations of both grades, locked limits and drop-analysis feed points |
 | `runs/` | the run table, the recorded sign-off figures and a record of each run that decided something |

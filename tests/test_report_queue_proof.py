@@ -33,6 +33,8 @@ def test_queue_equals_release(tmp_path):
 
 BROKEN = {
     "drop": ("drop_inc <= push && full && !taken;", "drop_inc <= push && full;"),
+    "fifth entry": ("seen_valid[i] = taken_q ? entry_valid[i + 1] : entry_valid[i];",
+                    "seen_valid[i] = taken_q ? (i + 1 == DEPTH ? 1'b0 : entry_valid[i + 1]) : entry_valid[i];"),
     "data": ("assign head_data_next = insert[1] ? push_data : seen_data[1];",
              "assign head_data_next = insert[1] ? push_data : seen_data[2];"),
 }

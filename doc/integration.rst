@@ -45,24 +45,39 @@ and rows at y = 25, 75 and 125 um, with VDD where column plus row is even (the f
 elsewhere, 8 VDD and 7 VSS sites. Each bump's 16 um pad must connect to all three straps of its net beneath
 it. The static drop analysis assumed exactly these sites and fed each rail only at its own pads:
 
-.. list-table:: Static drop at the workload's peak, 170.1 mW, typical corner (recorded sign-off run signoff-3, commit 67ce722)
+.. list-table:: Static drop at the workload's peak, typical corner (recorded sign-off run signoff-4, commit f79e623)
    :header-rows: 1
 
-   * - Rail
+   * - Grade, peak power
+     - Rail
      - Bump sites
      - Feed points
      - Worst drop
      - Where
-   * - VDD
+   * - 1.35 GHz, 169.6 mW
+     - VDD
      - 8
      - 240
      - 8.9 mV (1.27%, limit 2.4%)
      - window bank 1, (56.2, 150.4) um
-   * - VSS
+   * - 1.35 GHz, 169.6 mW
+     - VSS
      - 7
      - 210
-     - 13.5 mV (1.94%, limit 2.4%)
-     - window bank 0, (24.5, 150.0) um
+     - 13.8 mV (1.98%, limit 2.4%)
+     - clock buffer, (36.0, 135.5) um
+   * - 1.5 GHz, 184.2 mW
+     - VDD
+     - 8
+     - 240
+     - 9.6 mV (1.37%, limit 2.4%)
+     - window bank 1, (56.2, 150.4) um
+   * - 1.5 GHz, 184.2 mW
+     - VSS
+     - 7
+     - 210
+     - 15.1 mV (2.16%, limit 2.4%)
+     - clock buffer, (36.0, 135.5) um
 
 With the parity swapped on the same layout, VDD would be the worse rail at 13.2 mV (an estimate on the first
 routed layout). Other bump sites need a new analysis. The block's drop and the chip's own drop add, so the chip
@@ -86,7 +101,7 @@ Clock insertion delays
 The port budgets count from the mean clock arrival at the port registers after the tree, which the top level
 must know to balance its own clocks against the block. From the recorded sign-off run (mode ``func``):
 
-.. list-table:: Mean clock arrival at the port registers, mode func (recorded sign-off run signoff-3, commit 67ce722)
+.. list-table:: Mean clock arrival at the port registers, mode func (recorded sign-off run signoff-4, commit f79e623; the same in both grades)
    :header-rows: 1
 
    * - Clock
@@ -94,24 +109,24 @@ must know to balance its own clocks against the block. From the recorded sign-of
      - SS
      - TT
      - FF
-     - Skew at SS (limit)
+     - Skew at SS (limit at 1.35 GHz, at 1.5 GHz)
    * - ``clk``
-     - 424
-     - 247 ps
-     - 184 ps
-     - 149 ps
-     - 9.9 ps (37 ps)
+     - 231
+     - 251 ps
+     - 189 ps
+     - 154 ps
+     - 6.6 ps (37 ps, 33 ps)
    * - ``pclk``
      - 345
-     - 114 ps
-     - 86 ps
-     - 71 ps
-     - 3.9 ps (500 ps)
+     - 107 ps
+     - 80 ps
+     - 65 ps
+     - 1.2 ps (500 ps)
    * - ``tck``
      - 15
-     - 89 ps
-     - 64 ps
-     - 50 ps
+     - 82 ps
+     - 59 ps
+     - 46 ps
      - 0.5 ps (2 ns)
 
 The clock ports are on the north edge, and the registers beside the west and east pins see the ``clk`` tree's

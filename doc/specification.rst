@@ -492,8 +492,8 @@ group's gate at the root of its own region, so a closed group stops its whole su
 the west and east edges must see the tree's mean arrival, and their insertion delay is kept small because it
 counts against the port budgets. The stage budget allows up to about 360 ps of insertion delay. The ``pclk`` and
 ``tck`` trees stay in the north part of the block, where the APB slave and the TAP are placed. In the recorded
-sign-off run (signoff-3) the ``clk`` tree reaches its 424 port registers at a mean of 247 ps at SS (184 ps at
-TT, 149 ps at FF), within 10 ps of one another, and the clock-pin slew is at most 40 ps at TT.
+sign-off run of both grades (signoff-4) the ``clk`` tree reaches its 231 port registers at a mean of 251 ps at
+SS (189 ps at TT, 154 ps at FF), within 7 ps of one another, and the clock-pin slew is at most 44 ps at TT.
 
 
 Resets
@@ -719,8 +719,9 @@ rules), V6 arrays at 0.078 um (the default ones stand 34 nm apart where the rule
 to M5 at every rail crossing. The memory grid keeps a 1.5 um halo, inside the 2.5 um placement halo, so the
 rails of the first rows beside a memory keep their stacks. On the ir-1 layout and power the new grid drops
 8.6 mV (1.23%) on VDD and 13.5 mV (1.92%) on VSS (``make ir-study`` and ``flow/ir_split.py``). On the routed
-layout of the recorded sign-off run (signoff-3) sign-off's own analysis gives 8.9 mV (1.27%) on VDD and
-13.5 mV (1.94%) on VSS at 170.1 mW, both at the north-west window banks. VSS is the worse rail because all four corner sites are VDD.
+layout of release 1.0 (signoff-3) sign-off's own analysis gives 8.9 mV (1.27%) on VDD and 13.5 mV (1.94%) on
+VSS at 170.1 mW, both at the north-west window banks. On the layout of both grades (signoff-4) it gives
+1.27% and 1.98% at 169.6 mW at 1.35 GHz, and 1.37% and 2.16% at 184.2 mW at 1.5 GHz. VSS is the worse rail because all four corner sites are VDD.
 The north-west window bank is 56 um from its nearest VSS bump and 25 um from a VDD bump. With the parity
 swapped, VDD would be the worse rail at 13.2 mV.
 
@@ -870,7 +871,8 @@ Closure at 1.5 GHz
 The flow synthesizes, places and repairs against the 1.5 GHz constraints, and an ECO stage on the routed
 database ends the last setup misses by threshold swaps alone, which move no cell and no wire. SLVT stays
 within 35% of the cells. The drop budget is kept by the grid of release 1.0: its drop of 1.94% on VSS at
-170.1 mW (release-3), scaled by 1.5 / 1.35 for the dynamic power, gives about 2.16%, under the 2.4% at peak.
+170.1 mW (release-3), scaled by 1.5 / 1.35 for the dynamic power, gives about 2.16%, under the 2.4% at peak,
+and sign-off reads 2.16% on VSS at 184.2 mW on the layout of both grades (run signoff-4).
 
 Test access
 ===========

@@ -21,3 +21,5 @@ flow-1500-1,2026-12-26,7294dc9,routing,,24950,,4.2,0,10.1,0,0,report queue with 
 flow-1500-2,2026-12-26,8b9afe6,routing,75790,24931,,2.1,0,4.8,0,0,release 1.0 RTL; sign-off slack check -0.4 ps on two rpt_ready endpoints
 flow-1500-3,2026-12-26,7ee6ba3,routing,78302,25103,,16.7,0,9.0,0,0,report queue with port registers; placed -47.5 ps after legalization stopped the flow; later stages run on
 flow-1500-4,2026-12-26,7c41976,routing,78302,25115,,11.0,0,9.3,0,0,setup repaired again after legalization; placed +15.4 ps; no ECO swap needed
+signoff-4,2026-12-26,f79e623,sign-off,78281,25115,11.7,83.0,0,9.3,0,0,sftd (1.35 GHz) with --record on a fresh clone's build; SIGNOFF PASS 29 checks; drop 1.27% VDD 1.98% VSS at 169.6 mW
+signoff-4,2026-12-26,f79e623,sign-off,78281,25115,11.7,9.0,0,9.3,0,0,sftd_1500 (1.5 GHz) with --record on the same build; SIGNOFF PASS 29 checks; drop 1.37% VDD 2.16% VSS at 184.2 mW

@@ -61,3 +61,5 @@ ports only when a report meets a full queue in the cycle in which its head is ta
 makes that meeting, and the queue's proof fails on it (``model/README.rst``, section Mutants).
 
 Not run: the release run of release 1.1. Not compared: the hand-off views of this build against earlier ones.
+
+The release run followed as release-4, from a fresh clone of ba2a9ba (``runs/2026-12-26-release-1.1.rst``).

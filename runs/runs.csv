@@ -23,3 +23,5 @@ flow-1500-3,2026-12-26,7ee6ba3,routing,78302,25103,,16.7,0,9.0,0,0,report queue 
 flow-1500-4,2026-12-26,7c41976,routing,78302,25115,,11.0,0,9.3,0,0,setup repaired again after legalization; placed +15.4 ps; no ECO swap needed
 signoff-4,2026-12-26,f79e623,sign-off,78281,25115,11.7,83.0,0,9.3,0,0,sftd (1.35 GHz) with --record on a fresh clone's build; SIGNOFF PASS 29 checks; drop 1.27% VDD 1.98% VSS at 169.6 mW
 signoff-4,2026-12-26,f79e623,sign-off,78281,25115,11.7,9.0,0,9.3,0,0,sftd_1500 (1.5 GHz) with --record on the same build; SIGNOFF PASS 29 checks; drop 1.37% VDD 2.16% VSS at 184.2 mW
+release-4,2026-12-26,ba2a9ba,sign-off,78281,25115,11.7,83.0,0,9.3,0,0,sftd (1.35 GHz): make signoff with --release from a fresh clone and an empty build; SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to signoff-4; 139 minutes for both grades
+release-4,2026-12-26,ba2a9ba,sign-off,78281,25115,11.7,9.0,0,9.3,0,0,sftd_1500 (1.5 GHz): the same run and build; SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to signoff-4

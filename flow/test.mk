@@ -24,4 +24,14 @@ $(BIST_DESCRIPTION): $(BIST_DEF) $(BIST_INPUTS)
 	python3 flow/write_bist_description.py --def $(BIST_DEF) --out $@.new
 	@mv $@.new $@
 
+# the same BIST at the 1.5 GHz grade's clk period, for that grade's timed BIST simulations
+BIST_DESCRIPTION_1500 = $(BUILD_DIR)/mbist/bist_1500.txt
+MBIST_1500_SDC = constraints/mbist_1500.sdc
+bist-description: $(BIST_DESCRIPTION_1500)
+$(BIST_DESCRIPTION_1500): export RTL_SOURCES := $(RTL_SOURCES)
+$(BIST_DESCRIPTION_1500): $(BIST_DEF) $(BIST_INPUTS) $(MBIST_1500_SDC)
+	@mkdir -p $(dir $@)
+	MBIST_SDC=$(MBIST_1500_SDC) python3 flow/write_bist_description.py --def $(BIST_DEF) --out $@.new
+	@mv $@.new $@
+
 export TAP_RTL SHIFT_SDC CAPTURE_SDC MBIST_SDC

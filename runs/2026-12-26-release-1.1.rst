@@ -85,3 +85,30 @@ Excerpt of the two runs::
     SIGNOFF PASS sftd_1500: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Not compared: the sign-off command's logs beyond the figures in ``report.json``.
+
+After the release: BIST at 666.7 ps in the final netlist
+--------------------------------------------------------
+
+Until release 1.1 the timed BIST simulation ran at the 1.35 GHz period only, so the 1.5 GHz grade's ``mbist``
+mode rested on static timing. A later commit adds a second BIST description, written from
+``constraints/mbist_1500.sdc`` (``clk`` at 666.7 ps; it differs from the first only in that period and in
+45 idle ``tck`` cycles for the wait instead of 50), and runs the BIST simulation on it with the layout's
+delays at SS and FF, as part of ``make sim-timed`` and so of ``make signoff``. Run on release-4's build
+(``make sim-mbist-1500-slow sim-mbist-1500-fast`` in the release clone, with that commit's three changed files)::
+
+    MBIST FIGURE clk_period_ns 0.6667
+    MBIST PASS all 21 macros, 2576 clk cycles from start to done
+    sdf annotated 601719 of 601719 (TIMINGCHECK)
+    clock to register output: 0.191 ns
+    timing checks: no violation from 62.2 ns, the end of the resets (1149 before it)
+    mbist: passed in 18 s on build/sftd/sim/netlist.v with min delays of build/sftd/sim/sdf/fast.sdf
+
+    MBIST FIGURE clk_period_ns 0.6667
+    MBIST PASS all 21 macros, 2576 clk cycles from start to done
+    sdf annotated 601719 of 601719 (TIMINGCHECK)
+    clock to register output: 0.359 ns
+    timing checks: no violation from 62.2 ns, the end of the resets (2198 before it)
+    mbist: passed in 19 s on build/sftd/sim/netlist.v with max delays of build/sftd/sim/sdf/slow.sdf
+
+The checks before the end of the resets are not judged, as at 740.7 ps. No release run has been made of the
+commit that adds these simulations; the rest of its build is the release's.

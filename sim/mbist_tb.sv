@@ -1,5 +1,5 @@
 // March C- on every macro of the netlist, run and read through the TAP as the BIST description gives it
-// The fine time precision keeps the 740.7 ps clk period exact.
+// The fine time precision keeps the clk periods of both grades (740.7 and 666.7 ps) exact.
 `timescale 1ns / 10fs
 
 module mbist_tb;

@@ -11,9 +11,10 @@ SIM_NETLIST ?= $(SIM_LAYOUT_NETLIST)
 SIM_RUN = python3 sim/netlist_sim.py
 
 # the scan description that the scan simulation and the target checks read, and the BIST description
-# that the BIST simulation follows
+# that the BIST simulations follow, at each grade's clk period
 SIM_CHAINS_FILE ?= $(SCAN_CHAINS_FILE)
 SIM_BIST_FILE ?= $(BIST_DESCRIPTION)
+SIM_BIST_1500_FILE ?= $(BIST_DESCRIPTION_1500)
 
 # The layout's delays at the slow corner (the later of each pair) and the fast one (the earlier), from
 # extracted wires, for the shift and BIST simulations at their modes' clock periods
@@ -62,8 +63,9 @@ $(SIM_SDF_DIR)/%.sdf: $(SIM_DEF) sim/write_sdf.tcl constraints/func.sdc $(SDC_IN
 
 SIM_TIMED_SCAN = $(foreach corner,$(SIM_SDF_CORNERS),sim-scan-$(corner))
 SIM_TIMED_MBIST = $(foreach corner,$(SIM_SDF_CORNERS),sim-mbist-$(corner))
-.PHONY: $(SIM_TIMED_SCAN) $(SIM_TIMED_MBIST)
-sim-timed: $(SIM_TIMED_SCAN) $(SIM_TIMED_MBIST)
+SIM_TIMED_MBIST_1500 = $(foreach corner,$(SIM_SDF_CORNERS),sim-mbist-1500-$(corner))
+.PHONY: $(SIM_TIMED_SCAN) $(SIM_TIMED_MBIST) $(SIM_TIMED_MBIST_1500)
+sim-timed: $(SIM_TIMED_SCAN) $(SIM_TIMED_MBIST) $(SIM_TIMED_MBIST_1500)
 
 $(SIM_TIMED_SCAN): sim-scan-%: $(SIM_NETLIST) $(SIM_CHAINS_FILE) $(SIM_SDF_DIR)/%.sdf
 	$(SIM_RUN) scan --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS_FILE) --sdf $(SIM_SDF_DIR)/$*.sdf \
@@ -72,6 +74,11 @@ $(SIM_TIMED_SCAN): sim-scan-%: $(SIM_NETLIST) $(SIM_CHAINS_FILE) $(SIM_SDF_DIR)/
 $(SIM_TIMED_MBIST): sim-mbist-%: $(SIM_NETLIST) $(SIM_BIST_FILE) $(SIM_SDF_DIR)/%.sdf
 	$(SIM_RUN) mbist --netlist $(SIM_NETLIST) --bist $(SIM_BIST_FILE) --sdf $(SIM_SDF_DIR)/$*.sdf \
 	  --delays $(SIM_SDF_DELAYS_$*) --out $(SIM_BUILD_DIR)/mbist_$* --timeout $(SIM_TIMED_TIMEOUT)
+
+# BIST of the 1.5 GHz grade: the same netlist and delays with clk at that grade's period
+$(SIM_TIMED_MBIST_1500): sim-mbist-1500-%: $(SIM_NETLIST) $(SIM_BIST_1500_FILE) $(SIM_SDF_DIR)/%.sdf
+	$(SIM_RUN) mbist --netlist $(SIM_NETLIST) --bist $(SIM_BIST_1500_FILE) --sdf $(SIM_SDF_DIR)/$*.sdf \
+	  --delays $(SIM_SDF_DELAYS_$*) --out $(SIM_BUILD_DIR)/mbist_1500_$* --timeout $(SIM_TIMED_TIMEOUT)
 
 # each simulation and check must fail on its bad inputs
 sim-self-test: $(SIM_NETLIST) $(SIM_CHAINS_FILE) $(SIM_BIST_FILE) $(SIM_SDF_DIR)/slow.sdf

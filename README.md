@@ -34,7 +34,7 @@ so the table names both runs (`runs/2026-12-26-signoff-4.rst`, `runs/2026-12-26-
 |---|---|---|---|---|
 | Search load, all four streams in real time | at most 55% | 54.62% | 49.16% | release-4 and signoff-4 bench |
 | Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | 5 cycles, spread 0 | release-4 and signoff-4 bench |
-| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | 5,466 cycles in the bench | release-4 and signoff-4 bench; netlist simulations of the build of each run (at 740.7 ps) |
+| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | 5,466 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | release-4 and signoff-4 bench; netlist simulations of the build of each run at 740.7 ps, and of the release-4 build at 666.7 ps (added after release 1.1) |
 | Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | setup +83.0 ps (func and mbist at SS), hold +9.3 ps (FF), 90 of 90 items | setup +9.0 ps, hold +9.3 ps, 90 of 90 items | release-4 and signoff-4 slack |
 | Static IR drop at 1.25 x peak | 3% (2.4% at peak) | 1.27% VDD, 1.98% VSS at 169.6 mW | 1.37% VDD, 2.16% VSS at 184.2 mW | release-4 and signoff-4 ir (estimates: typical-only memory views) |
 | SLVT share of cells | at most 35% | 11.7% (one layout) | 11.7% | release-4 and signoff-4 build, make check-targets |
@@ -48,11 +48,11 @@ so the table names both runs (`runs/2026-12-26-signoff-4.rst`, `runs/2026-12-26-
 
 Open: nothing in the sign-off command's checks. The memory timing, power and drop rest on the kit's
 typical-only memory views and are estimates. The 1.5 GHz grade's setup margin is +9.0 ps, on `rpt_ready` into
-the port register `rpt_data[29]`. The timed BIST simulation runs at the 1.35 GHz period; the 1.5 GHz `mbist`
-mode is covered by static timing alone. Six mutants survive the bench: five change nothing at the block's
-ports, and survivor 2, in the report queue, changes them only when a report meets a full queue in the cycle
-in which its head is taken, which the locked bench never does; the queue's proof fails on it
-(`model/README.rst`, section Mutants).
+the port register `rpt_data[29]`. The timed BIST simulations of the 1.5 GHz grade were added after the
+release run and ran on its build, not in a release run of their own (`runs/2026-12-26-release-1.1.rst`). Six
+mutants survive the bench: five change nothing at the block's ports, and survivor 2, in the report queue,
+changes them only when a report meets a full queue in the cycle in which its head is taken, which the locked
+bench never does; the queue's proof fails on it (`model/README.rst`, section Mutants).
 
 ## Release 1.0
 
@@ -118,7 +118,7 @@ The block is flat, so there is no hierarchy to time flat. The hand-off views are
 the routed database, DEF and GDS (`final/`); in `handoff/` the LEF abstract, Liberty models at SS and FF of
 `func`, `mbist` and `shift` at 1.35 GHz and of `func_1500` and `mbist_1500` at 1.5 GHz, the netlist with
 physical cells, SPEF, and one self-contained SDC for each of the six modes; the scan description with its
-test setup (`scan/chains_final.txt`), the BIST description (`mbist/bist.txt`) and the netlist simulations
+test setup (`scan/chains_final.txt`), the BIST descriptions (`mbist/bist.txt`, and `mbist/bist_1500.txt` at 666.7 ps) and the netlist simulations
 (`sim/`).
 
 ## Layout of the repository

@@ -1,5 +1,5 @@
-Run release-4: release 1.1
-==========================
+Runs release-4 and release-5: release 1.1
+=========================================
 
 release-4 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of ba2a9ba with an empty ``build/``,
 as a new user would run it. It built every stage from synthesis to GDS against the 1.5 GHz constraints, the
@@ -110,5 +110,19 @@ delays at SS and FF, as part of ``make sim-timed`` and so of ``make signoff``. R
     timing checks: no violation from 62.2 ns, the end of the resets (2198 before it)
     mbist: passed in 19 s on build/sftd/sim/netlist.v with max delays of build/sftd/sim/sdf/slow.sdf
 
-The checks before the end of the resets are not judged, as at 740.7 ps. No release run has been made of the
-commit that adds these simulations; the rest of its build is the release's.
+The checks before the end of the resets are not judged, as at 740.7 ps. That commit is 61323ed, and release-5 below is its release run.
+
+release-5
+---------
+
+release-5 is ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 61323ed with an empty ``build/``. It
+built every stage as release-4 did and ran the four timed BIST simulations (both grades' periods at SS and
+FF), all passing, then gave **SIGNOFF PASS** for ``sftd`` and ``sftd_1500``, 30 checks each, record 21 of 21,
+and the target checks passed, in 156 minutes with status 0. Every figure of both reports equals release-4's
+but the RTL simulation's run time; the final DEF, database and netlist, the Liberty models compared
+(``func_1500`` at SS, ``mbist`` at FF) and the 666.7 ps BIST simulations' figures equal release-4's. Release
+1.1 is 61323ed::
+
+    SIGNOFF PASS sftd: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS sftd_1500: 30 passed; not applicable: frozen, antenna, levels, faults
+

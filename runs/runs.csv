@@ -25,3 +25,5 @@ signoff-4,2026-12-26,f79e623,sign-off,78281,25115,11.7,83.0,0,9.3,0,0,sftd (1.35
 signoff-4,2026-12-26,f79e623,sign-off,78281,25115,11.7,9.0,0,9.3,0,0,sftd_1500 (1.5 GHz) with --record on the same build; SIGNOFF PASS 29 checks; drop 1.37% VDD 2.16% VSS at 184.2 mW
 release-4,2026-12-26,ba2a9ba,sign-off,78281,25115,11.7,83.0,0,9.3,0,0,sftd (1.35 GHz): make signoff with --release from a fresh clone and an empty build; SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to signoff-4; 139 minutes for both grades
 release-4,2026-12-26,ba2a9ba,sign-off,78281,25115,11.7,9.0,0,9.3,0,0,sftd_1500 (1.5 GHz): the same run and build; SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to signoff-4
+release-5,2026-12-27,61323ed,sign-off,78281,25115,11.7,83.0,0,9.3,0,0,sftd (1.35 GHz): make signoff with --release from a fresh clone and an empty build; adds the timed BIST simulations at 666.7 ps (pass); SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to release-4; 156 minutes for both grades
+release-5,2026-12-27,61323ed,sign-off,78281,25115,11.7,9.0,0,9.3,0,0,sftd_1500 (1.5 GHz): the same run and build; SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to release-4

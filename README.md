@@ -17,42 +17,43 @@ third. `runs/route.png` shows the signal routing.
 
 ## Release 1.1: both grades on one layout
 
-Release 1.1 is commit ba2a9ba. It signs off one layout at two speed grades, `sftd` with `clk` at 1.35 GHz and
+Release 1.1 is commit 61323ed. It signs off one layout at two speed grades, `sftd` with `clk` at 1.35 GHz and
 `sftd_1500` at 1.5 GHz, and every figure in the table below comes from that commit's RTL and layout. The 1.5 GHz
 grade brought a new report queue, which takes the late `rpt_ready` into 68 flip-flops instead of 261, and a
 flow that synthesizes, places and repairs against 666.7 ps, repairs setup again after legalization and ends
 with an ECO stage of threshold swaps (specification, section Speed grades).
 
-The release run (release-4: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of ba2a9ba with an empty
+The release run (release-5: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone of 61323ed with an empty
 `build/`) rebuilt every stage from synthesis to GDS, the hand-off views of both grades and the netlist
-simulations, and gave **SIGNOFF PASS** for both grades, 30 checks each, with every target met and nothing
-listed as open. Every figure of both grades equals that of the recorded run signoff-4 (a fresh clone of
-f79e623, whose build is the same: the two commits after it change a test, the model's notes and the records),
-so the table names both runs (`runs/2026-12-26-signoff-4.rst`, `runs/2026-12-26-release-1.1.rst`).
+simulations, BIST among them with the layout's delays at both grades' periods, and gave **SIGNOFF PASS** for
+both grades, 30 checks each, with every target met and nothing listed as open. Every sign-off figure of both
+grades equals that of the release run of ba2a9ba before it (release-4) and of the recorded run signoff-4 (a
+fresh clone of f79e623). Their builds are the same; the commits between them add the 1.5 GHz grade's timed
+BIST simulations, a test, the model's notes and the records (`runs/2026-12-26-signoff-4.rst`,
+`runs/2026-12-26-release-1.1.rst`).
 
 | Target | Limit | 1.35 GHz (`sftd`) | 1.5 GHz (`sftd_1500`) | Run |
 |---|---|---|---|---|
-| Search load, all four streams in real time | at most 55% | 54.62% | 49.16% | release-4 and signoff-4 bench |
-| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | 5 cycles, spread 0 | release-4 and signoff-4 bench |
-| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | 5,466 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | release-4 and signoff-4 bench; netlist simulations of the build of each run at 740.7 ps, and of the release-4 build at 666.7 ps (added after release 1.1) |
-| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | setup +83.0 ps (func and mbist at SS), hold +9.3 ps (FF), 90 of 90 items | setup +9.0 ps, hold +9.3 ps, 90 of 90 items | release-4 and signoff-4 slack |
-| Static IR drop at 1.25 x peak | 3% (2.4% at peak) | 1.27% VDD, 1.98% VSS at 169.6 mW | 1.37% VDD, 2.16% VSS at 184.2 mW | release-4 and signoff-4 ir (estimates: typical-only memory views) |
-| SLVT share of cells | at most 35% | 11.7% (one layout) | 11.7% | release-4 and signoff-4 build, make check-targets |
-| 16 scan chains in placement order, within one flop, lockup latches | | 16 chains of 982 to 983 flops, 12 lockup latches, shifted at SS and FF delays | the same layout | release-4 and signoff-4 build and simulations |
-| Die area (outline fixed at RTL freeze) | at most 39,700 um2 | 39,676 um2, 66.2% utilization after routing | the same layout | release-4 and signoff-4 goals |
-| Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 78,281 synthesized | the same netlist | release-4 and signoff-4 size |
-| Routing | no overflow, no violation, signals on M1 to M7 | 0 overflow, 0 violations, signals on M2 to M7 | the same layout | release-4 and signoff-4 routing |
-| DRC, LVS | no marker beyond a stock block's, no open or short | passed | passed | release-4 and signoff-4 drc, lvs |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | 98.2% of lines, 97.2% of branches | release-4 and signoff-4 coverage |
-| Mutants | 85% of all, 70% in control logic | 87% (26 of 30), 90% (18 of 20) | 87% (26 of 30), 90% (18 of 20) | release-4 and signoff-4 mutants |
+| Search load, all four streams in real time | at most 55% | 54.62% | 49.16% | release-5 bench |
+| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | 5 cycles, spread 0 | release-5 bench |
+| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | 5,466 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | release-5 bench and netlist simulations (at 740.7 and 666.7 ps) |
+| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | setup +83.0 ps (func and mbist at SS), hold +9.3 ps (FF), 90 of 90 items | setup +9.0 ps, hold +9.3 ps, 90 of 90 items | release-5 slack |
+| Static IR drop at 1.25 x peak | 3% (2.4% at peak) | 1.27% VDD, 1.98% VSS at 169.6 mW | 1.37% VDD, 2.16% VSS at 184.2 mW | release-5 ir (estimates: typical-only memory views) |
+| SLVT share of cells | at most 35% | 11.7% (one layout) | 11.7% | release-5 build, make check-targets |
+| 16 scan chains in placement order, within one flop, lockup latches | | 16 chains of 982 to 983 flops, 12 lockup latches, shifted at SS and FF delays | the same layout | release-5 build and simulations |
+| Die area (outline fixed at RTL freeze) | at most 39,700 um2 | 39,676 um2, 66.2% utilization after routing | the same layout | release-5 goals |
+| Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 78,281 synthesized | the same netlist | release-5 size |
+| Routing | no overflow, no violation, signals on M1 to M7 | 0 overflow, 0 violations, signals on M2 to M7 | the same layout | release-5 routing |
+| DRC, LVS | no marker beyond a stock block's, no open or short | passed | passed | release-5 drc, lvs |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | 98.2% of lines, 97.2% of branches | release-5 coverage |
+| Mutants | 85% of all, 70% in control logic | 87% (26 of 30), 90% (18 of 20) | 87% (26 of 30), 90% (18 of 20) | release-5 mutants |
 
 Open: nothing in the sign-off command's checks. The memory timing, power and drop rest on the kit's
 typical-only memory views and are estimates. The 1.5 GHz grade's setup margin is +9.0 ps, on `rpt_ready` into
-the port register `rpt_data[29]`. The timed BIST simulations of the 1.5 GHz grade were added after the
-release run and ran on its build, not in a release run of their own (`runs/2026-12-26-release-1.1.rst`). Six
-mutants survive the bench: five change nothing at the block's ports, and survivor 2, in the report queue,
-changes them only when a report meets a full queue in the cycle in which its head is taken, which the locked
-bench never does; the queue's proof fails on it (`model/README.rst`, section Mutants).
+the port register `rpt_data[29]`. Six mutants survive the bench: five change nothing at the block's ports,
+and survivor 2, in the report queue, changes them only when a report meets a full queue in the cycle in which
+its head is taken, which the locked bench never does; the queue's proof fails on it (`model/README.rst`,
+section Mutants).
 
 ## Release 1.0
 

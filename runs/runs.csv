@@ -27,3 +27,5 @@ release-4,2026-12-26,ba2a9ba,sign-off,78281,25115,11.7,83.0,0,9.3,0,0,sftd (1.35
 release-4,2026-12-26,ba2a9ba,sign-off,78281,25115,11.7,9.0,0,9.3,0,0,sftd_1500 (1.5 GHz): the same run and build; SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to signoff-4
 release-5,2026-12-27,61323ed,sign-off,78281,25115,11.7,83.0,0,9.3,0,0,sftd (1.35 GHz): make signoff with --release from a fresh clone and an empty build; adds the timed BIST simulations at 666.7 ps (pass); SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to release-4; 156 minutes for both grades
 release-5,2026-12-27,61323ed,sign-off,78281,25115,11.7,9.0,0,9.3,0,0,sftd_1500 (1.5 GHz): the same run and build; SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to release-4
+power-base,2026-12-27,61323ed,power,78281,25115,11.7,,,,,,sftd (1.35 GHz) on release-5's layout: signoff --only power; peak 169.65 mW in the locked window; average 146.39 mW from the end of the coefficient load to the end of the workload run (measurement configuration; signs off nothing)
+power-base,2026-12-27,61323ed,power,78281,25115,11.7,,,,,,sftd_1500 (1.5 GHz) on the same layout: peak 184.16 mW; average 156.58 mW

@@ -354,3 +354,44 @@ the ports; its findings are R-10 to R-13.
      - low
      - The specification lists the 68 flip-flops
      - the specification, section Speed grades
+
+Review of the memory clock gates
+================================
+
+The plan for release 1.2 gives each SRAM wrapper a clock gate in front of the macro's clock pin (specification,
+section Power). It was reviewed before it was built by a reviewer who had no part in it, from the requirements,
+the plan and the release 1.1 RTL. The two findings are below. The gates of the idle units' registers were
+already in release 1.1 and were not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - While the core reset is asserted the tracker clears row 0 of its nine macros, and it writes row 0 again
+       in the first cycle after the reset. A gate enable register that resets to 0 closes the gate in both
+       cycles, so row 0 keeps its old word. After a reset of the core alone in mid-traffic, the first new cell
+       then finds that row and votes with its old slots, and reports where release 1.1 would wait for
+       ``VOTE.vote_min`` votes.
+     - high
+     - The gate's enable is the macro's chip enable itself, which the tracker decodes from its registered
+       state in every cycle, the reset's clear included. No enable register stands between them, so the
+       gate is open in exactly the cycles in which the macro acts
+     - ``make test-reset-row0``: case ``reset_row0`` of both grades on a bench of its own
+       (``tests/bench/reset_row0_tb.sv``) resets the core after the cell in row 0 has reported, reads row 0 of
+       all nine macros over APB and checks the first report after the reset (row 0, 2 votes, period 2). Its
+       self-test fails the bench on a wrapper whose gate stays shut through the reset
+   * - DR-17
+     - The clock gate wrapper used the x1 integrated clock gate. Into a 25 fF macro clock pin it gives a
+       268 ps rise at SS before any wire, against the macro's 227 ps limit, and a gated net with one sink
+       gets no tree buffer.
+     - high
+     - The wrapper takes the cell's size as a parameter, and the memory wrappers use the x4 cell (72 ps at
+       SS into the pin). In layout each gate stands beside its macro's clock pin and drives it alone
+     - sign-off's slew check at SS (``electrical``), and ``flow/check_macro_clocks.py`` in ``make
+       check-routed``, which reads each macro clock pin's slew in every mode at SS and FF against the limit

@@ -445,6 +445,9 @@ cycle, because ingest writes only while the correlator is idle and the sweep of 
 cycle. The FFT reads one memory of the pair and writes the other in each stage. The tracker's nine macros share
 their row address, so a vote reads one row of all eight history banks at once.
 
+Each wrapper also holds the macro's clock gate (section Power), so a macro's clock pin sees an edge only in a
+cycle in which the macro is read or written, by the function or by BIST.
+
 
 Clocks and modes
 ================
@@ -483,8 +486,8 @@ A register that the core reads lives in the ``clk`` domain and is written throug
 the APB side. Single-bit crossings use the two-flop wrapper ``sftd_sync``, and the APB and coefficient
 transfers use request and acknowledge toggles with the data held stable. Clock gates are kit ICG cells inside
 the wrapper ``sftd_clock_gate``, with ``scan_en`` on their test enable. They gate each lane group (open while
-the group sweeps, plus one cycle), the ID detector datapath (while a job runs) and the vote compare tree (while
-a vote runs). Registers behind a gate hold no state that a reset must clear, because a closed gate gives them
+the group sweeps, plus one cycle), the ID detector datapath (while a job runs), the vote compare tree (while
+a vote runs) and each SRAM macro (in the cycles in which it is accessed). Registers behind a gate hold no state that a reset must clear, because a closed gate gives them
 no edge during reset.
 
 The clock pins sit on the north edge near the middle. The ``clk`` tree spans the whole block, with each lane
@@ -513,6 +516,98 @@ instants have been written. The coefficient memory is not cleared and keeps its 
 never changes a register that the core uses. The minimum lengths (``rst_n`` and ``presetn`` 60 ns at nominal
 clocks, ``trst_n`` 10 ns) and what each reset alone does at the ports are derived in the interface
 specification, section Resets.
+
+
+Power
+=====
+
+In release 1.1 every macro's clock ran in every cycle, and the kit's macro views charge 1.345 pJ on each
+rising and each falling clock edge, which is 3.63 mW a macro at 1.35 GHz and 4.04 mW at 1.5 GHz whether the
+macro is accessed or not. Over the whole block that came to 76.3 mW at 1.35 GHz. In the peak window the
+layout of release 1.1 drew 169.65 mW at 1.35 GHz and 184.16 mW at 1.5 GHz, and from the end of the
+coefficient load to the end of the workload run 146.39 mW and 156.58 mW on average (run power-base). Of
+that, 115.6 mW is the macros' (their views and the 36.2 mW of the section Budget), and the rest is mostly
+registers and the clock tree. Release 1.2 must draw at least 15% less at peak (at most 144.2 mW and 156.5 mW)
+and 25% less on average (at most 109.8 mW and 117.4 mW).
+
+Memory clock gates
+------------------
+
+Each macro's clock comes from its own x4 clock gate in ``sftd_sram``. The gate's enable is the macro's chip
+enable itself, the functional read or write or the BIST bus's enable, so the macro sees exactly the edges at
+which it acts and the chip enable stays on its pin as before. The x4 cell drives the 25 fF clock pin with a
+72 ps rise at SS, inside the macro's 227 ps limit, where the x1 cell gives 268 ps before any wire. In scan
+shift ``scan_en`` opens the gate, and in scan capture the chip enable is 0, so the macro holds its contents
+as in release 1.1.
+
+The accesses follow from the schedule (section Memories), and a run of the workload with the chip-enable
+cycles counted gives their share (run power-base):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 19 19
+
+   * - Macros
+     - Accessed
+     - Share at peak
+     - Share on average
+   * - window banks (8)
+     - every sweep cycle (one read of eight instants), and a write once an instant
+     - 100%
+     - 54.6%
+   * - coefficients
+     - one read every four beats of a sweep (a word holds 32 taps, and a beat uses 8), and the loads
+     - 24.5%
+     - 13.6%
+   * - FFT pair (2)
+     - while a transform stage runs, and the loads and unloads of a job
+     - 0
+     - 4.9% and 1.6%
+   * - candidates
+     - at a peak and at a fetch by the ID detector
+     - 0
+     - 10 cycles
+   * - cell table
+     - in a lookup (one row a cycle until the cell is found), a new cell, the period-start sweep of 256 rows
+       and a register access
+     - 74.5%
+     - 0.30%
+   * - history banks (8)
+     - in a lookup's read-modify-write and vote, a new cell and the period-start sweep
+     - 2.1%
+     - 0.06%
+
+The shares are for 1.35 GHz. The saving is each macro's clock-pin power in the cycles without an access:
+43.0 mW at peak and 59.7 mW on average at 1.35 GHz, and 49.2 mW and 68.2 mW at 1.5 GHz. The window banks stay
+busy throughout a sweep, so at peak nearly all of it comes from the tracker's nine macros, the candidate
+memory, the FFT pair and the coefficient memory. The coefficient memory already reads a word only once in
+four beats (``sftd_coef``), so its gate needs no change to the correlator.
+
+The gate latches its enable while its clock is low, so the enable must settle before the gate's own clock
+pin rises. That pin stands one buffer ahead of the registers' clock pins (section Layout of the gates below),
+so the enable path has one clock buffer less than a register-to-register path. Every chip enable is decoded
+from registers in at most a few gates: the window from the sweep and ingest state, the coefficient memory
+from the correlator's registered read enable and the load handshake, the FFT from its registered read and butterfly flags and the loads, the
+candidate memory from the queue's state and the tracker from its registered state. While the core reset is
+asserted the tracker clears row 0, and the chip enable is set in that cycle and in the first cycle after it,
+so the gate is open for both writes (design review, DR-16).
+
+Registers of idle units
+-----------------------
+
+Release 1.1 already gates the lane groups, the ID detector's datapath (which holds the FFT's registers) and
+the vote compare tree. The remaining candidates are the tracker's registers, 1.72 mW at peak and 1.40 mW on
+average at 1.35 GHz, and the candidate queue's, 0.98 mW and 0.95 mW (run power-base). Even gated for every
+idle cycle they would save at most 2.7 mW, under 2% of either figure, while each gate changes the reset
+behaviour that DR-16 describes for the macros. We therefore leave them ungated in release 1.2.
+
+Layout of the gates
+-------------------
+
+The clock tree is built without the macros, as before. Each macro's gate then stands just outside the macro's
+halo beside its clock pin, fed from the net ahead of the leaf buffer nearest to the macro, which is where
+release 1.1 put the macro's own clock buffer. The gate's output drives the clock pin alone, so the macro's
+clock arrives at about the time of the registers that launch its inputs, as in release 1.1.
 
 
 Floorplan

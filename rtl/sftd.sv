@@ -189,6 +189,7 @@ module sftd
   sftd_window u_window (
     .clk            (clk),
     .rst            (core_rst),
+    .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .wr_en          (win_wr_en),
     .wr_index       (win_wr_index),
@@ -218,6 +219,7 @@ module sftd
   sftd_coef u_coef (
     .clk       (clk),
     .rst       (core_rst),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .rd_en     (coef_rd_en),
     .rd_addr   (coef_rd_addr),
@@ -349,6 +351,7 @@ module sftd
   sftd_cand u_cand (
     .clk           (clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .cand_valid    (cand_valid),
     .cand_ready    (cand_ready),

@@ -7,6 +7,7 @@ module sftd_cand
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        scan_mode,
 
   input  logic        cand_valid,
@@ -251,6 +252,7 @@ module sftd_cand
   ) u_mem (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .rd_en     (mem_rd_en),
     .rd_addr   (mem_rd_addr),

@@ -4,6 +4,7 @@ module sftd_coef
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         scan_mode,
 
   input  logic         rd_en,
@@ -43,6 +44,7 @@ module sftd_coef
   ) u_sram (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .rd_en     (rd_en),
     .rd_addr   (rd_addr),

@@ -9,6 +9,7 @@ module sftd_fft
   input  logic               clk,
   input  logic               ram_clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               scan_mode,
 
   // samples: points t and t+1 (t = 2 * load_pair) as {Q, I} halves
@@ -166,6 +167,7 @@ module sftd_fft
   ) u_mem0 (
     .clk       (ram_clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .rd_en     (mem0_rd_en),
     .rd_addr   (mem0_rd_addr),
@@ -185,6 +187,7 @@ module sftd_fft
   ) u_mem1 (
     .clk       (ram_clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .rd_en     (mem1_rd_en),
     .rd_addr   (rd_addr_q),

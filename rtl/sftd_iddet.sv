@@ -313,6 +313,7 @@ module sftd_iddet
     .clk         (datapath_clk),
     .ram_clk     (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .scan_mode   (scan_mode),
     .load_en     (load_en),
     .load_pair   (load_pair),

@@ -1,7 +1,10 @@
-// SRAM macro wrapper with the memory BIST multiplexer and comparator.
+// SRAM macro wrapper with the memory BIST multiplexer and comparator, and the macro's clock gate.
 // The macro is picked by its size. While bist_sel is set, the BIST bus drives the macro and the
 // functional side is cut off. BIST read data is compared in two registered steps, a mismatch
 // flag per 16-bit group and then the sticky fail bit, which keeps the path after the macro short.
+// The macro's clock runs only in cycles in which its chip enable is set, functional or BIST (the
+// specification, section Power, Memory clock gates): the gate's enable is the chip enable itself, so
+// the macro sees exactly the edges at which it acts. In scan shift scan_en opens the gate.
 module sftd_sram
   import sftd_pkg::*;
 #(
@@ -15,6 +18,7 @@ module sftd_sram
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  scan_mode,
 
   input  logic                  rd_en,
@@ -73,9 +77,21 @@ module sftd_sram
     end
   end
 
+  // the macro's clock, gated by its chip enable; the x4 cell drives the macro's clock pin directly
+  logic mem_clk;
+
+  sftd_clock_gate #(
+    .DRIVE (4)
+  ) u_macro_gate (
+    .clk         (clk),
+    .enable      (mem_ce),
+    .test_enable (scan_en),
+    .gated_clk   (mem_clk)
+  );
+
   if (DEPTH == 128 && WIDTH == 64) begin : g_128x64
     fakeram7_128x64 u_macro (
-      .clk     (clk),
+      .clk     (mem_clk),
       .ce_in   (mem_ce),
       .we_in   (mem_we),
       .addr_in (mem_addr),
@@ -84,7 +100,7 @@ module sftd_sram
     );
   end else if (DEPTH == 64 && WIDTH == 256) begin : g_64x256
     fakeram7_64x256 u_macro (
-      .clk     (clk),
+      .clk     (mem_clk),
       .ce_in   (mem_ce),
       .we_in   (mem_we),
       .addr_in (mem_addr),
@@ -93,7 +109,7 @@ module sftd_sram
     );
   end else if (DEPTH == 256 && WIDTH == 34) begin : g_256x34
     fakeram7_256x34 u_macro (
-      .clk     (clk),
+      .clk     (mem_clk),
       .ce_in   (mem_ce),
       .we_in   (mem_we),
       .addr_in (mem_addr),
@@ -102,7 +118,7 @@ module sftd_sram
     );
   end else if (DEPTH == 256 && WIDTH == 64) begin : g_256x64
     fakeram_256x64 u_macro (
-      .clk     (clk),
+      .clk     (mem_clk),
       .ce_in   (mem_ce),
       .we_in   (mem_we),
       .addr_in (mem_addr),

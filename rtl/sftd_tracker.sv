@@ -88,6 +88,7 @@ module sftd_tracker
   ) u_cell_table (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .scan_mode (scan_mode),
     .rd_en     (cell_rd_en),
     .rd_addr   (cell_rd_addr),
@@ -108,6 +109,7 @@ module sftd_tracker
     ) u_bank (
       .clk       (clk),
       .rst       (rst),
+      .scan_en   (scan_en),
       .scan_mode (scan_mode),
       .rd_en     (hist_rd_en[b]),
       .rd_addr   (hist_rd_addr),

@@ -8,6 +8,7 @@ module sftd_window
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         scan_mode,
 
   input  logic         wr_en,
@@ -88,6 +89,7 @@ module sftd_window
     ) u_sram (
       .clk       (clk),
       .rst       (rst),
+      .scan_en   (scan_en),
       .scan_mode (scan_mode),
       .rd_en     (bank_rd_en),
       .rd_addr   (bank_rd_addr[b]),

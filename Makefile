@@ -285,6 +285,7 @@ SIM_CHAINS_FILE = $(FINAL_CHAINS_FILE)
 include tools/sim.mk
 include sim/sim.mk
 include flow/handoff.mk
+include tests/tests.mk
 
 # The test command of every landing: the model's self-test and the RTL proofs, the RTL checks of the
 # sign-off command (bench and mutants) for both speed grades, the flow at full size through routing, the
@@ -305,6 +306,7 @@ test-layout: flow $(POWER_SOURCES) check-routed equiv-layout
 
 test-model:
 	python3 -m pytest -q tests
+	$(MAKE) --no-print-directory test-reset-row0 test-reset-row0-self-test
 
 # one grade after the other, each in its own folder
 test-function:

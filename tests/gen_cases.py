@@ -17,7 +17,7 @@ from sftd_model import casefiles, sequences  # noqa: E402
 from sftd_model import datapath as dp  # noqa: E402
 from sftd_model import registers as reg  # noqa: E402
 from sftd_model.run import run  # noqa: E402
-from sftd_model.tracker import CELL_TABLE, describe_report  # noqa: E402
+from sftd_model.tracker import CELL_TABLE, REPORT_FIELDS, describe_report, field_mask  # noqa: E402
 
 CASES_DIR = REPO / "tests" / "cases"
 # Speed grades: the core clock in MHz, and where each grade's case set lies. Samples come at 3.84 Msps,
@@ -64,6 +64,7 @@ class Case:
     threshold_at_weakest: bool = False
     ref_burst: int = 1
     wide_gaps: tuple = ()
+    first_report: tuple = None
 
 
 # OFDM synthesis
@@ -352,6 +353,20 @@ def expected_occurrences(case, refs):
     return count
 
 
+def check_first_report(case, result):
+    """The first report has the planned row and votes, and the schedule leaves neither to chance."""
+    if not result.reports:
+        raise SystemExit(f"{case.name}: no report")
+    first = result.reports[0]
+    for name, planned in zip(("row", "votes"), case.first_report):
+        bits = field_mask(name)
+        if first.mask & bits != bits:
+            raise SystemExit(f"{case.name}: the {name} of the first report depends on the schedule")
+        value = (first.word & bits) >> REPORT_FIELDS[name][0]
+        if value != planned:
+            raise SystemExit(f"{case.name}: the first report has {name} {value}, planned {planned}")
+
+
 def build(case, out_dir, verbose=True):
     rng = np.random.default_rng(case.seed)
     samples = synthesize(case, rng)
@@ -378,6 +393,8 @@ def build(case, out_dir, verbose=True):
     if len(result.peaks) != planned:
         raise SystemExit(f"{case.name}: {len(result.peaks)} peaks for {planned} planted PSS")
     errors = check_against_plan(case, result, refs, gaps)
+    if case.first_report is not None:
+        check_first_report(case, result)
     entries = [(r.mask, r.word) for r in result.reports]
     casefiles.write_expect(case_dir / "expect.hex", entries)
 
@@ -503,6 +520,14 @@ def plans(grade="1350"):
         cells=[lte_cell(frame, 0, "fdd", 3 * 9 + 0, 320.5, 1, 68, 1.5),
                nr_cell(frame, 1, 3 * 50 + 1, 150.25, 0, 0, 50, -0.6),
                lte_cell(frame, 2, "fdd", 3 * 130 + 2, 700.75, 0, 70, -2.0)]))
+
+    # One cell takes row 0 and is measured in periods 1 and 2, one frame apart, so that its row holds two
+    # matching slots when the core is reset after its first report. With vote_min at 2 that report comes
+    # from the period 2 measurement, and after the reset the replay must give exactly the same report.
+    cases.append(Case(
+        "reset_row0", seed=19, instants=2520, frame_len=frame, first_ref=20, ref_phase=61,
+        gaps="jitter", vote=(16, 2), first_report=(0, 2),
+        cells=[lte_cell(frame, 0, "fdd", 3 * 21 + 1, 1000.3125, 0, 70, 0.8)]))
 
     return cases
 

@@ -78,7 +78,7 @@ $(PLACE_DB): $(STAMP_DIR)/place.sum
 CTS_DB = $(LAYOUT_DIR)/cts.odb
 CTS_INPUTS = $(PLACE_DB) flow/cts.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/test_modes.tcl $(wildcard constraints/*.sdc)
 CTS_SETTINGS = $(LAYOUT_SETTINGS) FAST_LIBS PLACE_DONT_USE CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW \
-  CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_HOLD_CELLS CTS_MACRO_BUFFER CTS_HOLD_MARGIN HOLD_TEST_MODES FLOOR_HALO
+  CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_HOLD_CELLS CTS_HOLD_MARGIN HOLD_TEST_MODES FLOOR_HALO
 $(STAMP_DIR)/cts.sum: $(CTS_INPUTS) FORCE
 	@$(call stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
 
@@ -143,7 +143,7 @@ $(LAYOUT_DIR)/cts_timing_%.tsv: $(CTS_DB) flow/stage_timing.tcl $(wildcard const
 	TIMING_PARASITICS=placement TIMING_OUT=$(basename $@) $(SIGNOFF_TIMER) flow/stage_timing.tcl \
 	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
 
-$(LAYOUT_DIR)/route_timing_%.tsv: $(ECO_DB) flow/stage_timing.tcl $(wildcard constraints/*.sdc)
+$(LAYOUT_DIR)/route_timing_%.tsv: $(ECO_DB) flow/stage_timing.tcl flow/macro_clocks.tcl $(wildcard constraints/*.sdc)
 	TIMING_DEF=$(FINAL_DEF) TIMING_MODE=$(firstword $(subst -, ,$*)) TIMING_CORNER=$(lastword $(subst -, ,$*)) \
 	TIMING_PARASITICS=extracted TIMING_OUT=$(basename $@) $(SIGNOFF_TIMER) flow/stage_timing.tcl \
 	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
@@ -264,10 +264,15 @@ ir-study:
 	  || (tail -20 $(IR_OUT).log; exit 1)
 	@grep -A9 "IR report" $(IR_OUT).log | grep -E "Net|Worstcase IR|Percentage"
 
+MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
 .PHONY: check-routed
 check-routed: route-timing
 	python3 flow/check_routed.py --self-test $(BUILD_DIR)/bad_routed
 	python3 flow/check_routed.py $(RUN_TABLE)
+	python3 flow/check_macro_clocks.py $(LAYOUT_DIR) --self-test $(BUILD_DIR)/bad_macro_clocks --libs $(MACRO_LIBS)
+	python3 flow/check_macro_clocks.py $(LAYOUT_DIR) --libs $(MACRO_LIBS) > $(LAYOUT_DIR)/macro_clocks.txt \
+	  || (cat $(LAYOUT_DIR)/macro_clocks.txt; exit 1)
+	@cat $(LAYOUT_DIR)/macro_clocks.txt
 
 # The scan description of the final layout, whose repair may resize the lockup latches, is the
 # hand-off view that the scan simulation and the target checks read.

@@ -8,18 +8,27 @@ unset_dont_use $env(CTS_HOLD_CELLS)
 set block [ord::get_db_block]
 
 # The tree builder would put the SRAMs on a tree of their own that arrives well before the
-# registers, which costs hold buffers at every macro input. Their clock pins are taken off here
-# and hung on the register tree once it stands.
+# registers, which costs hold buffers at every macro input. Each SRAM's clock comes from its own
+# clock gate, whose clock pin is taken off here and hung on the register tree once it stands.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  lappend macro_clocks [list $inst [[$pin getNet] getName]]
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || [llength [[[$inst findITerm clk] getNet] getITerms]] != 2} {
+    error "clock tree: [$inst getName] is not clocked by a clock gate of its own"
+  }
+  set pin [$gate findITerm CLK]
+  lappend macro_clocks [list $inst $gate [[$pin getNet] getName]]
   $pin disconnect
 }
-puts "clock tree: [llength $macro_clocks] macro clock pins taken off"
+puts "clock tree: [llength $macro_clocks] macro clock gates taken off"
 
 # clock wires are estimated on M5, where the tree is routed
 set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
@@ -60,15 +69,13 @@ proc tree_leaves {port} {
   return $leaves
 }
 
-# Each SRAM gets a buffer of its own, at the level of the leaf buffers, fed from the net ahead of the
-# leaf buffer nearest to it. Its clock pin loads as much as a whole leaf cluster, so it is hung on no
-# leaf net itself.
+# Each SRAM's clock gate stands at the level of the leaf buffers, fed from the net ahead of the
+# leaf buffer nearest to the SRAM, and drives the macro's clock pin alone. The pin loads as much as
+# a whole leaf cluster, so it is hung on no leaf net itself.
 set leaf_drivers {}
-set buffer_master [[ord::get_db] findMaster $env(CTS_MACRO_BUFFER)]
-set buffer_width [$buffer_master getWidth]
 set count 0
 foreach macro $macro_clocks {
-  lassign $macro inst clock
+  lassign $macro inst gate clock
   if {![dict exists $leaf_drivers $clock]} {
     set drivers {}
     foreach net [tree_leaves $clock] {
@@ -95,24 +102,20 @@ foreach macro $macro_clocks {
     error "clock tree: no register leaf of $clock for [$inst getName]"
   }
 
-  # the buffer stands just outside the macro's halo on its pin side; legalizing finds its site
+  # the gate stands just outside the macro's halo on its pin side; legalizing finds its site
   set box [$inst getBBox]
   set halo [expr {round($env(FLOOR_HALO) * [$block getDefUnits])}]
   if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
     set x [expr {[$box xMax] + $halo}]
   } else {
-    set x [expr {[$box xMin] - $halo - $buffer_width}]
+    set x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
   }
-  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$count"]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "clknet_macro_$count"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  [[$inst findITerm clk] getNet] setSigType CLOCK
   incr count
-  puts [format "clock tree: %s beside %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  puts [format "clock tree: %s gated beside %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 detailed_placement
 

@@ -41,6 +41,11 @@ report_checks -path_delay $side -group_path_count 3 -sort_by_slack -format full_
 report_checks -path_delay $side -group_path_count 50 -sort_by_slack -format end -digits 1 >> $out.rpt
 report_clock_skew -digits 1 >> $out.rpt
 
+# SRAM clock pins and their launching registers, on the routed block
+if {$env(TIMING_PARASITICS) eq "extracted"} {
+  source flow/macro_clocks.tcl
+}
+
 # every setup endpoint within 75 ps of failing, for the histogram by unit (flow/slack_histogram.py)
 if {$corner eq "slow"} {
   report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 75 -format end \

@@ -18,3 +18,8 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+
+# peak power of release 1.2: at least 15% below release 1.1's 169.65 mW in the locked window
+[[goal]]
+figure = "power_mw"
+max = 144.2

@@ -19,3 +19,8 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist_1500.sdc"]
+
+# peak power of release 1.2: at least 15% below release 1.1's 184.16 mW in the locked window
+[[goal]]
+figure = "power_mw"
+max = 156.5

@@ -265,12 +265,16 @@ ir-study:
 	@grep -A9 "IR report" $(IR_OUT).log | grep -E "Net|Worstcase IR|Percentage"
 
 MACRO_LIBS = $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+# In shift, scan_en holds every SRAM clock gate open, and the timer passes no edge through a gate whose test
+# enable is held at 1, so the SRAM clock pins have no arrival in its reading there.
+MACRO_UNCLOCKED_MODES = shift
 .PHONY: check-routed
 check-routed: route-timing
 	python3 flow/check_routed.py --self-test $(BUILD_DIR)/bad_routed
 	python3 flow/check_routed.py $(RUN_TABLE)
 	python3 flow/check_macro_clocks.py $(LAYOUT_DIR) --self-test $(BUILD_DIR)/bad_macro_clocks --libs $(MACRO_LIBS)
-	python3 flow/check_macro_clocks.py $(LAYOUT_DIR) --libs $(MACRO_LIBS) > $(LAYOUT_DIR)/macro_clocks.txt \
+	python3 flow/check_macro_clocks.py $(LAYOUT_DIR) --libs $(MACRO_LIBS) --unclocked-modes $(MACRO_UNCLOCKED_MODES) \
+	  > $(LAYOUT_DIR)/macro_clocks.txt \
 	  || (cat $(LAYOUT_DIR)/macro_clocks.txt; exit 1)
 	@cat $(LAYOUT_DIR)/macro_clocks.txt
 

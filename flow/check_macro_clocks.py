@@ -3,10 +3,13 @@
 
 Every mode of PLACE_TIMING_MODES at both corners must list the same macros, each with its slew within the
 macros' own limit (default_max_transition of their Liberty views). Prints, for each mode and corner, the worst
-slew and the skew of each macro's clock against the registers that launch its inputs (macro arrival minus
-register arrival, over all macros).
---self-test DIR writes tables with a slew over the limit and with a macro missing, and passes only if both
-are caught.
+slew and the skew of each macro's clock against the registers of that clock that launch its inputs (macro
+arrival minus register arrival, over all macros). In the modes of --unclocked-modes the timer may reach a macro
+clock pin with no clock (scan_en holds the gates open, and the timer passes no edge through a gate whose test
+enable is held at 1); there the pin's slew is still held to the limit. Anywhere else a pin without a clock
+fails.
+--self-test DIR writes tables with a slew over the limit, with a macro missing and with a macro without a clock
+in a clocked mode, and passes only if each is caught.
 """
 import argparse
 import csv
@@ -46,8 +49,9 @@ def read(layout_dir, modes):
                 rows = list(reader)
             for row in rows:
                 try:
-                    for key in ("slew_ps", "arrival_ps", "register_min_ps", "register_max_ps"):
-                        row[key] = float(row[key])
+                    row["slew_ps"] = float(row["slew_ps"])
+                    for key in ("arrival_ps", "register_min_ps", "register_max_ps"):
+                        row[key] = None if row[key] == "NA" else float(row[key])
                     row["registers"] = int(row["registers"])
                 except ValueError:
                     raise SystemExit(f"macro clocks: {path} has an unreadable line for {row['macro']}")
@@ -55,7 +59,7 @@ def read(layout_dir, modes):
     return tables
 
 
-def check(tables, limit):
+def check(tables, limit, unclocked_modes=()):
     failures = []
     lines = []
     names = None
@@ -71,14 +75,21 @@ def check(tables, limit):
         for row in rows:
             if row["slew_ps"] > limit:
                 failures.append(f"{mode} {corner}: {row['macro']} clock slew {row['slew_ps']:.1f} ps, limit {limit:.0f}")
-            if row["registers"] == 0:
-                failures.append(f"{mode} {corner}: {row['macro']} has no launching register")
+            if row["arrival_ps"] is None:
+                if mode not in unclocked_modes:
+                    failures.append(f"{mode} {corner}: {row['macro']} has no clock arrival")
+            elif row["registers"] == 0 or row["register_min_ps"] is None:
+                failures.append(f"{mode} {corner}: {row['macro']} has no launching register of its clock")
         skews = [(row["arrival_ps"] - row["register_max_ps"], row["arrival_ps"] - row["register_min_ps"])
-                 for row in rows if row["registers"]]
+                 for row in rows if row["arrival_ps"] is not None and row["register_min_ps"] is not None]
         worst = max(rows, key=lambda row: row["slew_ps"])
+        line = f"{mode:12s} {corner:5s} worst slew {worst['slew_ps']:6.1f} ps ({worst['macro']}), "
         if skews:
-            lines.append(f"{mode:12s} {corner:5s} worst slew {worst['slew_ps']:6.1f} ps ({worst['macro']}), "
-                         f"macro minus register arrival {min(s[0] for s in skews):+6.1f} to {max(s[1] for s in skews):+6.1f} ps")
+            line += (f"macro minus register arrival {min(s[0] for s in skews):+6.1f} to "
+                     f"{max(s[1] for s in skews):+6.1f} ps")
+        else:
+            line += "no clock arrival at any macro in the timer's reading of this mode"
+        lines.append(line)
     return failures, lines
 
 
@@ -107,15 +118,20 @@ def self_test(directory, modes):
     def missing(mode, corner, body):
         return body[:-1] if corner == "fast" else body
 
+    def unclocked(mode, corner, body):
+        if corner == "slow":
+            body[0][4], body[0][5], body[0][6], body[0][7] = "NA", "0", "NA", "NA"
+        return body
+
     write(os.path.join(directory, "good"), lambda mode, corner, body: body)
     good, _ = check(read(os.path.join(directory, "good"), modes), 227.0)
     caught = 0
-    for name, modify in (("slew", slow_slew), ("missing", missing)):
+    for name, modify in (("slew", slow_slew), ("missing", missing), ("unclocked", unclocked)):
         write(os.path.join(directory, name), modify)
         failures, _ = check(read(os.path.join(directory, name), modes), 227.0)
         print(f"self-test {name}: {'caught' if failures else 'NOT caught'}")
         caught += bool(failures)
-    if good or caught != 2:
+    if good or caught != 3:
         raise SystemExit("macro clocks: self-test failed")
     print("self-test passed")
 
@@ -125,6 +141,7 @@ def main():
     parser.add_argument("layout_dir")
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--self-test", metavar="DIR")
+    parser.add_argument("--unclocked-modes", nargs="*", default=[])
     args = parser.parse_args()
     modes = os.environ.get("PLACE_TIMING_MODES", "").split()
     if not modes:
@@ -133,7 +150,7 @@ def main():
         self_test(args.self_test, modes)
         return
     limit = slew_limit_ps(args.libs)
-    failures, lines = check(read(args.layout_dir, modes), limit)
+    failures, lines = check(read(args.layout_dir, modes), limit, args.unclocked_modes)
     print(f"SRAM clock pins, slew limit {limit:.0f} ps")
     print("\n".join(lines))
     if failures:

@@ -1,7 +1,13 @@
 # SRAM clock pins after routing: each pin's slew and clock arrival, and the clock arrivals of the
-# registers that launch its chip enable, write enable, address and data. Sourced by stage_timing.tcl
+# registers of the same clock that launch its chip enable, write enable, address and data. A pin that the
+# timer reaches with no clock in this mode gets NA. Sourced by stage_timing.tcl
 # with the design, the mode and the corner loaded; writes $out.macros.tsv.
 set side [expr {$corner eq "fast" ? "min" : "max"}]
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
 set table [open $out.macros.tsv w]
 puts $table "mode\tcorner\tmacro\tslew_ps\tarrival_ps\tregisters\tregister_min_ps\tregister_max_ps"
 foreach macro [get_cells -filter "ref_name =~ fakeram*"] {
@@ -9,6 +15,10 @@ foreach macro [get_cells -filter "ref_name =~ fakeram*"] {
   set clock_pin [get_pins $name/clk]
   set arrival [get_property $clock_pin arrival_${side}_rise]
   set slew [get_property $clock_pin slew_max]
+  set clocks {}
+  foreach clock [get_property $clock_pin clocks] {
+    lappend clocks [get_full_name $clock]
+  }
 
   # launching registers
   set inputs [get_pins -of_objects $macro -filter "direction == input"]
@@ -21,8 +31,17 @@ foreach macro [get_cells -filter "ref_name =~ fakeram*"] {
     if {$register_clock eq ""} {
       continue
     }
+    set same 0
+    foreach clock [get_property $register_clock clocks] {
+      if {[get_full_name $clock] in $clocks} {
+        set same 1
+      }
+    }
+    if {!$same} {
+      continue
+    }
     set launch [get_property $register_clock arrival_${side}_rise]
-    if {$launch eq "" || $launch eq "INF" || $launch eq "-INF"} {
+    if {![finite $launch]} {
       continue
     }
     incr registers
@@ -33,7 +52,9 @@ foreach macro [get_cells -filter "ref_name =~ fakeram*"] {
       set last $launch
     }
   }
-  if {$registers == 0} {
+  if {![llength $clocks] || ![finite $arrival]} {
+    puts $table [format "%s\t%s\t%s\t%.1f\tNA\t0\tNA\tNA" $mode $corner $name $slew]
+  } elseif {$registers == 0} {
     puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t0\tNA\tNA" $mode $corner $name $slew $arrival]
   } else {
     puts $table [format "%s\t%s\t%s\t%.1f\t%.1f\t%d\t%.1f\t%.1f" $mode $corner $name $slew $arrival $registers \

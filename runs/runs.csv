@@ -29,3 +29,5 @@ release-5,2026-12-27,61323ed,sign-off,78281,25115,11.7,83.0,0,9.3,0,0,sftd (1.35
 release-5,2026-12-27,61323ed,sign-off,78281,25115,11.7,9.0,0,9.3,0,0,sftd_1500 (1.5 GHz): the same run and build; SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to release-4
 power-base,2026-12-27,61323ed,power,78281,25115,11.7,,,,,,sftd (1.35 GHz) on release-5's layout: signoff --only power; peak 169.65 mW in the locked window; average 146.39 mW from the end of the coefficient load to the end of the workload run (measurement configuration; signs off nothing)
 power-base,2026-12-27,61323ed,power,78281,25115,11.7,,,,,,sftd_1500 (1.5 GHz) on the same layout: peak 184.16 mW; average 156.58 mW
+power-1,2026-12-27,51ccc2a,power,,25093,,12.6,0.0,9.4,0,0,sftd (1.35 GHz): memory clock gates; make flow from synthesis (flow's routed reading in func_1500); signoff --only power: peak 127.17 mW (-25.0%); average 86.80 mW (-40.7%)
+power-1,2026-12-27,51ccc2a,power,,25093,,12.6,0.0,9.4,0,0,sftd_1500 (1.5 GHz): the same layout; peak 135.49 mW (-26.4%); average 88.42 mW (-43.5%)

@@ -305,23 +305,29 @@ SIGNOFF_CORES = 8
 SIGNOFF_FUNCTION_CORES = $(SIGNOFF_CORES)
 .PHONY: test test-model test-function test-layout test-early signoff
 
-# The RTL checks run beside the flow, six cores against the flow's eight; the flow's timing runs of
-# two threads each fill two more job slots.
+# The RTL checks of both grades run beside the flow and the reset_row0 bench, four cores each against the
+# flow's eight; the flow's timing runs of two threads each fill the other job slots.
 test: test-model
-	$(MAKE) --no-print-directory -j 4 test-function test-layout SIGNOFF_FUNCTION_CORES=6
+	$(MAKE) --no-print-directory -j 4 test-function test-layout test-cases SIGNOFF_FUNCTION_CORES=4
 
 test-layout: flow $(POWER_SOURCES) check-routed equiv-layout
 	$(MAKE) --no-print-directory test-early
 
 test-model:
 	python3 -m pytest -q tests
-	$(MAKE) --no-print-directory test-reset-row0 test-reset-row0-self-test
 
-# one grade after the other, each in its own folder
+.PHONY: test-cases
+test-cases: test-reset-row0 test-reset-row0-self-test
+
+# both grades side by side, each in its own folder
+FUNCTION_RUNS = $(foreach config,$(SIGNOFF_CONFIGS),function-$(basename $(notdir $(config))))
+.PHONY: $(FUNCTION_RUNS)
 test-function:
-	@status=0; for config in $(SIGNOFF_CONFIGS); do name=$$(basename $$config .toml); \
-	  signoff run $$config --only lock,design,bench,mutants -j $(SIGNOFF_FUNCTION_CORES) \
-	    --out build/signoff/function_$$name || status=1; done; exit $$status
+	$(MAKE) --no-print-directory -k -j 2 $(FUNCTION_RUNS)
+
+$(FUNCTION_RUNS): function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_FUNCTION_CORES) \
+	  --out build/signoff/function_$*
 
 # the early runs of both grades side by side, four cores each
 SIGNOFF_EARLY_CORES = 4

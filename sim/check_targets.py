@@ -55,7 +55,8 @@ def read_lefs(paths):
 
 
 def layout_figures(text, masters):
-    """SLVT share of the logic cells and the utilization of the core, with the faults found."""
+    """SLVT share of the logic cells and the utilization of the core (cells, tap cells and macros), with the
+    faults found."""
     faults = []
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not units:
@@ -84,6 +85,7 @@ def layout_figures(text, masters):
     logic_cells = 0
     slvt_cells = 0
     cell_area = 0.0
+    tap_area = 0.0
     macro_area = 0.0
     unknown = set()
     for _, master_name in components:
@@ -94,6 +96,10 @@ def layout_figures(text, masters):
         area = master["size"][0] * master["size"][1]
         if master["class"][:1] == ["BLOCK"]:
             macro_area += area
+            continue
+        # tap cells hold core area as sign-off counts it; fillers and the like do not
+        if "WELLTAP" in master["class"]:
+            tap_area += area
             continue
         if PHYSICAL_CLASSES & set(master["class"]):
             continue
@@ -107,7 +113,7 @@ def layout_figures(text, masters):
         faults.append("layout: no logic cells")
         return None, faults
     return {"logic_cells": logic_cells, "slvt_cells": slvt_cells, "slvt_share": slvt_cells / logic_cells,
-            "utilization": (cell_area + macro_area) / core_area, "core_um2": core_area}, faults
+            "utilization": (cell_area + tap_area + macro_area) / core_area, "core_um2": core_area}, faults
 
 
 def check_layout(path, masters, utilization_window):
@@ -123,8 +129,8 @@ def check_layout(path, masters, utilization_window):
         faults.append(f"slvt: {100 * share:.1f}% of the cells are SLVT, more than {100 * SLVT_SHARE_MAX:.0f}%")
     low, high = utilization_window
     utilization = figures["utilization"]
-    lines.append(f"utilization       {100 * utilization:.1f}% of {figures['core_um2']:.0f} um2 "
-                 f"(from {100 * low:.1f}% to {100 * high:.1f}%)")
+    lines.append(f"utilization       {100 * utilization:.1f}% of the {figures['core_um2']:.0f} um2 core by cells, "
+                 f"tap cells and macros (from {100 * low:.1f}% to {100 * high:.1f}%)")
     if not low <= utilization <= high:
         faults.append(f"utilization: {100 * utilization:.1f}% lies outside {100 * low:.1f}% to {100 * high:.1f}%")
     return faults, lines

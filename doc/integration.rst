@@ -90,6 +90,10 @@ Clocks and resets
 all three are asynchronous to each other. Both grades are one layout, signed off at each clock, with the same
 port budgets in ns. In scan shift and capture, ``clk`` and ``pclk`` must come from one tester source with the same 10 ns waveform.
 
+Inside the block each SRAM's clock is gated by its own accesses, and the lane groups, the ID detector and
+the vote by their activity, so the block's current follows its load (specification, section Power). The
+ports and their timing do not depend on it. In scan shift ``scan_en`` opens every gate.
+
 Hold ``rst_n`` and ``presetn`` low for at least 64 ``clk`` periods and 6 ``pclk`` periods with both clocks
 running, which is 60 ns at nominal clocks. ``trst_n`` needs 10 ns and no ``tck``. The interface specification,
 section Resets, derives these lengths and says what each reset alone does. Note that ``rst_n`` needs ``pclk``

@@ -609,6 +609,20 @@ halo beside its clock pin, fed from the net ahead of the leaf buffer nearest to 
 release 1.1 put the macro's own clock buffer. The gate's output drives the clock pin alone, so the macro's
 clock arrives at about the time of the registers that launch its inputs, as in release 1.1.
 
+Results
+-------
+
+On the gated layout (run power-1, whose build the recorded sign-off repeats byte for byte) the block draws
+127.17 mW at peak and 86.80 mW on average at 1.35 GHz, and 135.49 mW and 88.42 mW at 1.5 GHz. That is 25.0%
+and 40.7%, and 26.4% and 43.5%, below release 1.1. The macros' views fall from 79.4 mW to 36.7 mW at peak and
+to 19.6 mW on average at 1.35 GHz, within 0.3 mW of the saving that the access counts predict, and the 21
+gates draw 0.19 mW. In the routed block the SRAM clock pins see at most 64.5 ps of slew at SS and 32.2 ps at
+FF in every mode (``make check-routed``). In ``func`` and ``capture`` their clock arrives between 5.1 ps before
+and 33.8 ps after the ``clk`` registers that launch their inputs at SS, and between 3.3 ps before and 18.2 ps
+after at FF; in ``mbist`` the range is 1.3 ps before to 26.7 ps after. In ``shift`` the timer passes no edge
+through a gate whose test enable is held at 1, so it gives the pins no arrival there; the macros are not
+accessed in shift.
+
 
 Floorplan
 =========

@@ -45,7 +45,7 @@ and rows at y = 25, 75 and 125 um, with VDD where column plus row is even (the f
 elsewhere, 8 VDD and 7 VSS sites. Each bump's 16 um pad must connect to all three straps of its net beneath
 it. The static drop analysis assumed exactly these sites and fed each rail only at its own pads:
 
-.. list-table:: Static drop at the workload's peak, typical corner (recorded sign-off run signoff-4, commit f79e623)
+.. list-table:: Static drop at the workload's peak, typical corner (recorded sign-off run signoff-5, commit 39a8c13)
    :header-rows: 1
 
    * - Grade, peak power
@@ -54,30 +54,33 @@ it. The static drop analysis assumed exactly these sites and fed each rail only 
      - Feed points
      - Worst drop
      - Where
-   * - 1.35 GHz, 169.6 mW
+   * - 1.35 GHz, 127.2 mW
      - VDD
      - 8
      - 240
-     - 8.9 mV (1.27%, limit 2.4%)
+     - 8.7 mV (1.25%, limit 2.4%)
      - window bank 1, (56.2, 150.4) um
-   * - 1.35 GHz, 169.6 mW
+   * - 1.35 GHz, 127.2 mW
      - VSS
      - 7
      - 210
-     - 13.8 mV (1.98%, limit 2.4%)
-     - clock buffer, (36.0, 135.5) um
-   * - 1.5 GHz, 184.2 mW
+     - 13.5 mV (1.93%, limit 2.4%)
+     - window bank 0, (24.5, 150.0) um
+   * - 1.5 GHz, 135.5 mW
      - VDD
      - 8
      - 240
-     - 9.6 mV (1.37%, limit 2.4%)
+     - 9.4 mV (1.35%, limit 2.4%)
      - window bank 1, (56.2, 150.4) um
-   * - 1.5 GHz, 184.2 mW
+   * - 1.5 GHz, 135.5 mW
      - VSS
      - 7
      - 210
-     - 15.1 mV (2.16%, limit 2.4%)
-     - clock buffer, (36.0, 135.5) um
+     - 14.6 mV (2.09%, limit 2.4%)
+     - window bank 0, (24.5, 150.0) um
+
+The drop fell far less than the power did, because the worst points sit at the window banks, whose clocks
+run in every cycle of the peak window and which carry the specification's memory power as before.
 
 With the parity swapped on the same layout, VDD would be the worse rail at 13.2 mV (an estimate on the first
 routed layout). Other bump sites need a new analysis. The block's drop and the chip's own drop add, so the chip
@@ -105,7 +108,7 @@ Clock insertion delays
 The port budgets count from the mean clock arrival at the port registers after the tree, which the top level
 must know to balance its own clocks against the block. From the recorded sign-off run (mode ``func``):
 
-.. list-table:: Mean clock arrival at the port registers, mode func (recorded sign-off run signoff-4, commit f79e623; the same in both grades)
+.. list-table:: Mean clock arrival at the port registers, mode func (recorded sign-off run signoff-5, commit 39a8c13; the same in both grades)
    :header-rows: 1
 
    * - Clock
@@ -116,21 +119,21 @@ must know to balance its own clocks against the block. From the recorded sign-of
      - Skew at SS (limit at 1.35 GHz, at 1.5 GHz)
    * - ``clk``
      - 231
-     - 251 ps
-     - 189 ps
-     - 154 ps
-     - 6.6 ps (37 ps, 33 ps)
+     - 245 ps
+     - 183 ps
+     - 149 ps
+     - 9.2 ps (37 ps, 33 ps)
    * - ``pclk``
      - 345
-     - 107 ps
-     - 80 ps
-     - 65 ps
-     - 1.2 ps (500 ps)
+     - 109 ps
+     - 83 ps
+     - 68 ps
+     - 3.1 ps (500 ps)
    * - ``tck``
      - 15
-     - 82 ps
-     - 59 ps
-     - 46 ps
+     - 92 ps
+     - 67 ps
+     - 52 ps
      - 0.5 ps (2 ns)
 
 The clock ports are on the north edge, and the registers beside the west and east pins see the ``clk`` tree's

@@ -495,8 +495,8 @@ group's gate at the root of its own region, so a closed group stops its whole su
 the west and east edges must see the tree's mean arrival, and their insertion delay is kept small because it
 counts against the port budgets. The stage budget allows up to about 360 ps of insertion delay. The ``pclk`` and
 ``tck`` trees stay in the north part of the block, where the APB slave and the TAP are placed. In the recorded
-sign-off run of both grades (signoff-4) the ``clk`` tree reaches its 231 port registers at a mean of 251 ps at
-SS (189 ps at TT, 154 ps at FF), within 7 ps of one another, and the clock-pin slew is at most 44 ps at TT.
+sign-off run of both grades (signoff-5) the ``clk`` tree reaches its 231 port registers at a mean of 245 ps at
+SS (183 ps at TT, 149 ps at FF), within 10 ps of one another, and the clock-pin slew is at most 41 ps at TT.
 
 
 Resets

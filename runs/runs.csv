@@ -31,3 +31,5 @@ power-base,2026-12-27,61323ed,power,78281,25115,11.7,,,,,,sftd (1.35 GHz) on rel
 power-base,2026-12-27,61323ed,power,78281,25115,11.7,,,,,,sftd_1500 (1.5 GHz) on the same layout: peak 184.16 mW; average 156.58 mW
 power-1,2026-12-27,51ccc2a,power,,25093,,12.6,0.0,9.4,0,0,sftd (1.35 GHz): memory clock gates; make flow from synthesis (flow's routed reading in func_1500); signoff --only power: peak 127.17 mW (-25.0%); average 86.80 mW (-40.7%)
 power-1,2026-12-27,51ccc2a,power,,25093,,12.6,0.0,9.4,0,0,sftd_1500 (1.5 GHz): the same layout; peak 135.49 mW (-26.4%); average 88.42 mW (-43.5%)
+signoff-5,2026-12-27,39a8c13,sign-off,76763,25093,14.8,86.6,0,9.4,0,0,sftd (1.35 GHz): make signoff with --record from a fresh clone and an empty build; memory clock gates; SIGNOFF PASS 29 checks; peak 127.17 mW (goal 144.2); drop 1.25% VDD and 1.93% VSS; build equal to power-1's
+signoff-5,2026-12-27,39a8c13,sign-off,76763,25093,14.8,12.6,0,9.4,0,0,sftd_1500 (1.5 GHz): the same run and build; SIGNOFF PASS 29 checks; peak 135.49 mW (goal 156.5); drop 1.35% VDD and 2.09% VSS

@@ -15,6 +15,42 @@ window banks and the coefficient memory in the west third, the lane groups in th
 candidate memory east of them, and the tracker's three columns of history and cell-table memories in the east
 third. `runs/route.png` shows the signal routing.
 
+## Release 1.2, in progress: memory clock gates
+
+Release 1.1 (61323ed) stays the block's release until release 1.2 has had its release run. Since 22451ea the
+RTL and the layout differ from release 1.1: each SRAM's clock passes through a clock gate that opens only in
+cycles in which the macro is read or written (specification, section Power), and the flow puts each gate
+beside its macro's clock pin. The outline, the pins, the macro placement and the floorplan are release 1.1's.
+The figures in the table below come from the recorded sign-off run signoff-5 (a fresh clone of 39a8c13 with
+an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`), which gave **SIGNOFF PASS** for both grades, and
+for the average power from the measurement runs power-base (release 1.1's layout) and power-1 (the gated
+layout, whose build signoff-5 repeats byte for byte). The commits after 39a8c13 change the test command, the
+target check's utilization figure and the documents (`runs/2026-12-27-power-base.rst`,
+`runs/2026-12-27-power-1.rst`, `runs/2026-12-27-signoff-5.rst`).
+
+| Target | Limit | 1.35 GHz (`sftd`) | 1.5 GHz (`sftd_1500`) | Run |
+|---|---|---|---|---|
+| Peak power in the specification's window | at most 144.2 mW and 156.5 mW, 15% below release 1.1 | 127.17 mW (release 1.1: 169.65 mW) | 135.49 mW (release 1.1: 184.16 mW) | signoff-5 power; release 1.1: power-base |
+| Average power, end of the coefficient load to the end of the workload run | at most 109.8 mW and 117.4 mW, 25% below release 1.1 | 86.80 mW (release 1.1: 146.39 mW) | 88.42 mW (release 1.1: 156.58 mW) | power-1; release 1.1: power-base (`signoff/measure/`, a measurement that signs off nothing) |
+| Search load, all four streams in real time | at most 55% | 54.62% | 49.16% | signoff-5 bench |
+| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | 5 cycles, spread 0 | signoff-5 bench |
+| March C- on all 21 macros, TAP start to TAP reading done | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | 5,466 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | signoff-5 bench and netlist simulations (at 740.7 and 666.7 ps) |
+| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | setup +86.6 ps, hold +9.4 ps, 90 of 90 items | setup +12.6 ps, hold +9.4 ps, 90 of 90 items | signoff-5 slack |
+| Static IR drop at 1.25 x peak | 3% (2.4% at peak) | 1.25% VDD, 1.93% VSS at 127.2 mW | 1.35% VDD, 2.09% VSS at 135.5 mW | signoff-5 ir (estimates: typical-only memory views) |
+| SLVT share of cells | at most 35% | 14.8% (one layout) | 14.8% | signoff-5 build, make check-targets |
+| 16 scan chains in placement order, within one flop, lockup latches | | 16 chains of 982 to 983 flops, 12 lockup latches, shifted at SS and FF delays | the same layout | signoff-5 build and simulations |
+| Die area (outline fixed at RTL freeze) | at most 39,700 um2 | 39,676 um2; 66.1% of the 37,940 um2 core is cells, tap cells and macros | the same layout | signoff-5 goals |
+| Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 76,763 synthesized | the same netlist | signoff-5 size |
+| Routing | no overflow, no violation, signals on M1 to M7 | 0 overflow, 0 violations, signals on M2 to M7 | the same layout | signoff-5 routing |
+| DRC, LVS | no marker beyond a stock block's, no open or short | passed | passed | signoff-5 drc, lvs |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | 98.2% of lines, 97.2% of branches | signoff-5 coverage |
+| Mutants | 85% of all, 70% in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 90% (18 of 20) | signoff-5 mutants |
+
+Open: the release run of release 1.2. The drop fell less than the power, because its worst points are the
+window banks, which are accessed in every cycle of the peak window. The reset_row0 bench (`make
+test-reset-row0`) covers the review's finding on row 0 of the tracker's macros (design review, DR-16). The memory timing, power and drop still rest on the kit's typical-only memory views and are
+estimates. Five mutants survive the bench (`model/README.rst`, section Mutants).
+
 ## Release 1.1: both grades on one layout
 
 Release 1.1 is commit 61323ed. It signs off one layout at two speed grades, `sftd` with `clk` at 1.35 GHz and
@@ -41,7 +77,7 @@ BIST simulations, a test, the model's notes and the records (`runs/2026-12-26-si
 | Static IR drop at 1.25 x peak | 3% (2.4% at peak) | 1.27% VDD, 1.98% VSS at 169.6 mW | 1.37% VDD, 2.16% VSS at 184.2 mW | release-5 ir (estimates: typical-only memory views) |
 | SLVT share of cells | at most 35% | 11.7% (one layout) | 11.7% | release-5 build, make check-targets |
 | 16 scan chains in placement order, within one flop, lockup latches | | 16 chains of 982 to 983 flops, 12 lockup latches, shifted at SS and FF delays | the same layout | release-5 build and simulations |
-| Die area (outline fixed at RTL freeze) | at most 39,700 um2 | 39,676 um2, 66.2% utilization after routing | the same layout | release-5 goals |
+| Die area (outline fixed at RTL freeze) | at most 39,700 um2 | 39,676 um2; 66.2% of the 37,940 um2 core is cells, tap cells and macros | the same layout | release-5 goals |
 | Cells (planned 80,000; LANES = 32) | ceiling 160,000 | 78,281 synthesized | the same netlist | release-5 size |
 | Routing | no overflow, no violation, signals on M1 to M7 | 0 overflow, 0 violations, signals on M2 to M7 | the same layout | release-5 routing |
 | DRC, LVS | no marker beyond a stock block's, no open or short | passed | passed | release-5 drc, lvs |
@@ -107,10 +143,12 @@ tools; all that names them is in `tools/` (see `tools/README.rst`).
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: the model's self-test and the report queue's proof, `signoff run --only lock,design,bench,mutants` of both grades beside the flow at full size through routing, the ECO and GDS with its floorplan, scan and routed checks, the equivalence of the routed netlist to the RTL, and `signoff run --early` of both grades on the placed DEF |
+| `make test` | the test command: the model's self-test and the report queue's proof, then side by side `signoff run --only lock,design,bench,mutants` of both grades, the reset_row0 bench with its self-test, and the flow at full size through routing, the ECO and GDS with its floorplan, scan, routed and SRAM clock checks, the equivalence of the routed netlist to the RTL, and `signoff run --early` of both grades on the placed DEF |
 | `make flow` | synthesis, floorplan, scan, placement, clock trees, global and detailed routing, the ECO, GDS, their checks and pictures, all against the 1.5 GHz constraints |
 | `make handoff` | the hand-off views of both grades, each read back by a tool that uses it |
 | `make signoff` | every stage from a clean checkout, the hand-off views, the netlist simulations and their self-tests, the equivalence checks, the whole `signoff run` of each grade, one after the other, and the project's target checks (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make test-reset-row0` | the bench `tests/bench/reset_row0_tb.sv`: a core reset with a cell in row 0 of the tracker, at both grades' periods (`test-reset-row0-self-test` runs it on broken copies of the SRAM wrapper, where it must fail) |
+| `python3 power/window.py DIR` | writes the average-power measurement configurations `signoff/measure/*_average.toml` from a run of the locked bench, and each macro's access counts into `DIR`; `signoff run signoff/measure/sftd_average.toml --only power --out DIR` then measures, and signs off nothing |
 | `make ir-study` | the static drop of one rail on a layout, for sizing the grid (`flow/ir_split.py` splits it by level) |
 | `python3 tests/gen_cases.py [--grade 1500]` | writes the bench's cases from the reference model: the 1.35 GHz grade's into `tests/cases/`, the 1.5 GHz grade's into `tests/cases/1500/` |
 
@@ -129,11 +167,12 @@ test setup (`scan/chains_final.txt`), the BIST descriptions (`mbist/bist.txt`, a
 | `doc/` | specification, interface, design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the macro models for simulation |
 | `model/` | the bit-accurate Python reference model |
-| `tests/` | the case generator and its generated cases of both grades, the model's self-test, and the report queue's proof against release 1.0 (`tests/formal/`) |
+| `tests/` | the case generator and its generated cases of both grades, the model's self-test, the report queue's proof against release 1.0 (`tests/formal/`), and the reset_row0 bench (`tests/bench/`) |
+| `power/` | the average-power window and the macros' access counts from the locked bench, and the power table by unit |
 | `tb/` | the top-level testbench |
 | `sim/` | netlist simulations (scan shift, reset, BIST, with and without the layout's delays) and the project's target checks |
 | `constraints/` | one SDC per mode (`func`, `shift`, `capture`, `mbist`), and `func_1500`, `mbist_1500` for the 1.5 GHz grade |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS, hand-off and check scripts, and the flow's settings |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of both grades, locked limits and drop-analysis feed points |
+| `signoff/` | sign-off configurations of both grades, locked limits, drop-analysis feed points, and the average-power measurement configurations (`signoff/measure/`) |
 | `runs/` | the run table, the recorded sign-off figures and a record of each run that decided something |

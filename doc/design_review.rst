@@ -394,4 +394,5 @@ already in release 1.1 and were not changed.
      - The wrapper takes the cell's size as a parameter, and the memory wrappers use the x4 cell (72 ps at
        SS into the pin). In layout each gate stands beside its macro's clock pin and drives it alone
      - sign-off's slew check at SS (``electrical``), and ``flow/check_macro_clocks.py`` in ``make
-       check-routed``, which reads each macro clock pin's slew in every mode at SS and FF against the limit
+       check-routed``, which reads each macro clock pin's slew in every mode at SS and FF against the limit.
+       Run signoff-5: both pass, with at most 64.5 ps at SS and 32.2 ps at FF

@@ -33,3 +33,5 @@ power-1,2026-12-27,51ccc2a,power,,25093,,12.6,0.0,9.4,0,0,sftd (1.35 GHz): memor
 power-1,2026-12-27,51ccc2a,power,,25093,,12.6,0.0,9.4,0,0,sftd_1500 (1.5 GHz): the same layout; peak 135.49 mW (-26.4%); average 88.42 mW (-43.5%)
 signoff-5,2026-12-27,39a8c13,sign-off,76763,25093,14.8,86.6,0,9.4,0,0,sftd (1.35 GHz): make signoff with --record from a fresh clone and an empty build; memory clock gates; SIGNOFF PASS 29 checks; peak 127.17 mW (goal 144.2); drop 1.25% VDD and 1.93% VSS; build equal to power-1's
 signoff-5,2026-12-27,39a8c13,sign-off,76763,25093,14.8,12.6,0,9.4,0,0,sftd_1500 (1.5 GHz): the same run and build; SIGNOFF PASS 29 checks; peak 135.49 mW (goal 156.5); drop 1.35% VDD and 2.09% VSS
+release-6,2026-12-27,17fa58c,sign-off,76763,25093,14.8,86.6,0,9.4,0,0,sftd (1.35 GHz): make signoff with --release from a fresh clone (stages built at 75fc5db; the same build inputs); SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to signoff-5; DEF and hand-off views byte for byte signoff-5's
+release-6,2026-12-27,17fa58c,sign-off,76763,25093,14.8,12.6,0,9.4,0,0,sftd_1500 (1.5 GHz): the same run and build; SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to signoff-5

@@ -15,10 +15,10 @@ window banks and the coefficient memory in the west third, the lane groups in th
 candidate memory east of them, and the tracker's three columns of history and cell-table memories in the east
 third. `runs/route.png` shows the signal routing.
 
-## Release 1.2, in progress: memory clock gates
+## Release 1.2: power recovery, memory clocks gated
 
-Release 1.1 (61323ed) stays the block's release until release 1.2 has had its release run. Since 22451ea the
-RTL and the layout differ from release 1.1: each SRAM's clock passes through a clock gate that opens only in
+Release 1.2 is commit 17fa58c, and it replaces release 1.1 (61323ed) as the block's release. Since 22451ea its
+RTL and layout differ from release 1.1's: each SRAM's clock passes through a clock gate that opens only in
 cycles in which the macro is read or written (specification, section Power), and the flow puts each gate
 beside its macro's clock pin. The outline, the pins, the macro placement and the floorplan are release 1.1's.
 The figures in the table below come from the recorded sign-off run signoff-5 (a fresh clone of 39a8c13 with
@@ -27,6 +27,12 @@ for the average power from the measurement runs power-base (release 1.1's layout
 layout, whose build signoff-5 repeats byte for byte). The commits after 39a8c13 change the test command, the
 target check's utilization figure and the documents (`runs/2026-12-27-power-base.rst`,
 `runs/2026-12-27-power-1.rst`, `runs/2026-12-27-signoff-5.rst`).
+
+The release run (release-6: `make signoff SIGNOFF_FLAGS=--release` in a fresh clone with an empty `build/`,
+whose stages were built at 75fc5db and which was then brought to 17fa58c, the same build inputs with the
+records of signoff-5) gave **SIGNOFF PASS** for both grades, 30 checks each with the record at 21 of 21, every
+target met and nothing listed as open. Every sign-off figure of both grades equals signoff-5's, and the
+final DEF and the hand-off views are byte for byte the same (`runs/2026-12-27-release-1.2.rst`).
 
 | Target | Limit | 1.35 GHz (`sftd`) | 1.5 GHz (`sftd_1500`) | Run |
 |---|---|---|---|---|
@@ -46,14 +52,14 @@ target check's utilization figure and the documents (`runs/2026-12-27-power-base
 | Coverage | 90% of lines and branches | 98.2% of lines, 97.2% of branches | 98.2% of lines, 97.2% of branches | signoff-5 coverage |
 | Mutants | 85% of all, 70% in control logic | 90% (27 of 30), 90% (18 of 20) | 90% (27 of 30), 90% (18 of 20) | signoff-5 mutants |
 
-Open: the release run of release 1.2. The drop fell less than the power, because its worst points are the
+Open: nothing in the sign-off command's checks. The drop fell less than the power, because its worst points are the
 window banks, which are accessed in every cycle of the peak window. The reset_row0 bench (`make
 test-reset-row0`) covers the review's finding on row 0 of the tracker's macros (design review, DR-16). The memory timing, power and drop still rest on the kit's typical-only memory views and are
 estimates. Five mutants survive the bench (`model/README.rst`, section Mutants).
 
 ## Release 1.1: both grades on one layout
 
-Release 1.1 is commit 61323ed. It signs off one layout at two speed grades, `sftd` with `clk` at 1.35 GHz and
+Release 1.1 is commit 61323ed, and release 1.2 replaces it as the block's release. It signs off one layout at two speed grades, `sftd` with `clk` at 1.35 GHz and
 `sftd_1500` at 1.5 GHz, and every figure in the table below comes from that commit's RTL and layout. The 1.5 GHz
 grade brought a new report queue, which takes the late `rpt_ready` into 68 flip-flops instead of 261, and a
 flow that synthesizes, places and repairs against 666.7 ps, repairs setup again after legalization and ends

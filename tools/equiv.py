@@ -3,12 +3,18 @@
 
 Usage: equiv.py --netlist NET.v --out FOLDER [--stages FOLDER] [--budget SECONDS]
        equiv.py --self-test --netlist NET.v --out FOLDER
+       equiv.py --failing-points POINTS.txt --golden GOLDEN.v --netlist NET.v --out FOLDER [--self-test]
+
+The third form proves a routed netlist against another netlist of the same registers (a resynthesis after a
+functional change) register by register, and lists the points that differ. It passes only with at least one
+difference, all of them listed.
 
 The libraries and sources come from SLOW_LIBS and RTL_SOURCES (flow/flow.mk). Only exit 0 of eqcheck
 passes: 1 is a difference, 2 no answer within the budget, and 3 to 5 a refused input or a tool fault.
 """
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -22,6 +28,7 @@ CLOCKS = ["clk", "pclk", "tck"]
 SCAN_ENABLE = "scan_en"
 SCAN_OUTPUT = "scan_out"
 THREADS = 4
+MAX_POINTS = 64
 VERDICT = re.compile(r"Verdict: (\S+) \(exit (\d+)\)(.*)")
 
 
@@ -56,15 +63,26 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def write_job(folder, libraries, hints, budget):
+def without_lockups(text):
+    """The netlist with each scan lockup latch as a buffer, so that the registers pair one to one."""
+    pattern = re.compile(r"\b\w+\s+(scan_lockup_\w+)\s*\(\s*\.CLK\([^)]*\),\s*\.D\(([^)]*)\),\s*\.Q\(([^)]*)\)\);", re.S)
+    text, count = pattern.subn(lambda m: f"BUFx2_ASAP7_75t_R {m.group(1)} (.A({m.group(2)}), .Y({m.group(3)}));", text)
+    if count != len(re.findall(r"\bscan_lockup_\w+\s*\(", text)):
+        raise Failure("a scan lockup latch is not understood")
+    return text
+
+
+def write_job(folder, libraries, hints, budget, paired=False):
+    golden = "  - ['in/golden.v']" if paired else "  - ['in/ref.v', 'in/ref.v.boxes']"
+    candidate = "  - ['in/net.v']" if paired else "  - ['in/net.v', 'in/ref.v.boxes']"
     lines = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
+        golden,
+        candidate,
         f"verilog_design1_top: '{TOP}'",
         f"verilog_design2_top: '{TOP}'",
         f"liberty_files: {quoted(libraries)}",
-        "mode: replace",
+        "registers: paired" if paired else "mode: replace",
         "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(CLOCKS)}",
@@ -77,6 +95,8 @@ def write_job(folder, libraries, hints, budget):
     ]
     if hints:
         lines.append("hints: ['in/stages']")
+    if paired:
+        lines.append(f"max_reported_differences: {MAX_POINTS}")
     (folder / "job.yaml").write_text("\n".join(lines) + "\n")
 
 
@@ -129,6 +149,49 @@ def prove(netlist, folder, stages, budget):
     return f"{line}\nin {seconds:.0f} s"
 
 
+def failing_points(golden, netlist, folder, budget):
+    """Points at which NET differs from GOLDEN, register by register; raises Failure unless all are listed."""
+    for path in (golden, netlist):
+        if not path.is_file():
+            raise Failure(f"netlist {path} does not exist")
+    folder.mkdir(parents=True, exist_ok=True)
+    folder = Path(os.path.realpath(folder))
+    inputs = folder / "in"
+    if inputs.exists():
+        shutil.rmtree(inputs)
+    inputs.mkdir()
+    for stale in ["report.json", "eqcheck.log"]:
+        (folder / stale).unlink(missing_ok=True)
+    (inputs / "golden.v").write_text(without_scan_output(golden.read_text()))
+    (inputs / "net.v").write_text(without_lockups(without_scan_output(netlist.read_text())))
+    write_job(folder, setting("SLOW_LIBS"), False, budget, paired=True)
+
+    try:
+        result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=folder, capture_output=True, text=True,
+                                timeout=budget + 300)
+    except subprocess.TimeoutExpired:
+        raise Failure(f"eqcheck ran past {budget + 300} s")
+    (folder / "run.log").write_text(result.stdout + result.stderr)
+    verdicts = VERDICT.findall(result.stdout + result.stderr)
+    if not verdicts:
+        raise Failure(f"no verdict from eqcheck (exit {result.returncode}), log in {folder / 'run.log'}")
+    verdict, code, rest = verdicts[-1]
+    if result.returncode != 1 or verdict != "NOT-EQUIVALENT":
+        raise Failure(f"{verdict} (exit {code}){rest}: the proof gave no list of differences")
+    report = json.loads((folder / "report.json").read_text())
+    comparison = report["comparison"]
+    points = [(item["golden"], item["candidate"]) for item in comparison["differences"]]
+    if comparison["differences_truncated"] or len(points) != comparison["differences_found"] or not points:
+        raise Failure(f"eqcheck listed {len(points)} of {comparison['differences_found']} differences")
+    return comparison["compare_points_compared"], points
+
+
+def point_register(point):
+    """The RTL register of a compare point such as u_x.count[3]$_DFF_P_:data, or the port of an output."""
+    name, _, pin = point.partition(":")
+    return name.split("$")[0], pin or "output"
+
+
 def plant_difference(netlist, target):
     """A copy of the netlist in which an inverter is added in front of fwd_valid."""
     text = netlist.read_text()
@@ -149,8 +212,31 @@ def main():
     parser.add_argument("--stages", type=Path)
     parser.add_argument("--budget", type=int, default=1800)
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--failing-points", type=Path)
+    parser.add_argument("--golden", type=Path)
     arguments = parser.parse_args()
     try:
+        if arguments.failing_points and arguments.golden is None:
+            raise Failure("--failing-points needs --golden")
+        if arguments.failing_points and arguments.self_test:
+            # the golden against a copy of itself with fwd_valid inverted must differ at fwd_valid alone
+            arguments.out.mkdir(parents=True, exist_ok=True)
+            bad = Path(os.path.realpath(arguments.out)) / "bad_netlist.v"
+            plant_difference(arguments.golden, bad)
+            compared, points = failing_points(arguments.golden, bad, arguments.out / "run", arguments.budget)
+            if [point_register(golden) for golden, _ in points] != [("fwd_valid", "output")]:
+                raise Failure(f"the inverted fwd_valid gave the points {points}")
+            print(f"caught: fwd_valid differs, alone of {compared} points")
+            print("failing points self-test: the inverted fwd_valid is the one point listed")
+            return 0
+        if arguments.failing_points:
+            compared, points = failing_points(arguments.golden, arguments.netlist, arguments.out, arguments.budget)
+            lines = [f"# {arguments.netlist} against {arguments.golden}: {len(points)} of {compared} points differ"]
+            lines += [f"{' '.join(point_register(golden))} {golden}" for golden, _ in points]
+            arguments.failing_points.parent.mkdir(parents=True, exist_ok=True)
+            arguments.failing_points.write_text("\n".join(lines) + "\n")
+            print("\n".join(lines))
+            return 0
         if arguments.self_test:
             arguments.out.mkdir(parents=True, exist_ok=True)
             bad = Path(os.path.realpath(arguments.out)) / "bad_netlist.v"
@@ -168,7 +254,7 @@ def main():
         line = prove(arguments.netlist, arguments.out, arguments.stages, arguments.budget)
         print(f"equivalence: {arguments.netlist} against the RTL")
         print(line)
-    except (Failure, OSError, subprocess.SubprocessError) as failure:
+    except (Failure, OSError, subprocess.SubprocessError, KeyError, ValueError) as failure:
         print(f"FAIL equivalence: {failure}")
         return 1
     return 0

@@ -3,6 +3,12 @@
 include = ["signoff/sftd.limits.toml", "signoff/sftd_common.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# the frozen design of release 1.2
+[files]
+synth = "build/sftd/synth/sftd.v"
+def = "build/sftd/final/sftd.def"
+gds = "build/sftd/final/sftd.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

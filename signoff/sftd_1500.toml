@@ -4,6 +4,12 @@ include = ["signoff/sftd_1500.limits.toml", "signoff/sftd_common.toml", "signoff
 name = "sftd_1500"
 design = "design_1500.json"
 
+# the frozen design of release 1.2
+[files]
+synth = "build/sftd/synth/sftd.v"
+def = "build/sftd/final/sftd.def"
+gds = "build/sftd/final/sftd.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func_1500.sdc"]

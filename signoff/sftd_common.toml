@@ -1,13 +1,8 @@
-# Kazanlak-SFTD: what both speed grades share (files, macro models, scan, crossings, rebuilt views).
-# signoff/sftd.toml (1.35 GHz) and signoff/sftd_1500.toml (1.5 GHz) include it beside their own limits.
+# Kazanlak-SFTD: what both speed grades and their ECO configurations share (macro models, scan, crossings,
+# rebuilt views). Each configuration names its own files, since included files can't override each other.
 
 # clk and pclk are one tester waveform in scan shift and capture, and asynchronous otherwise
 related_clocks = [["clk", "pclk"]]
-
-[files]
-synth = "build/sftd/synth/sftd.v"
-def = "build/sftd/final/sftd.def"
-gds = "build/sftd/final/sftd.gds"
 
 # behavioural models of the kit's fakeram macros, written for this block
 [[macro]]

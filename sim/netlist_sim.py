@@ -1,10 +1,17 @@
 #!/usr/bin/env python3
-"""Netlist simulations: scan shift through every chain, reset from an unknown state, memory BIST through the TAP.
+"""Netlist simulations: scan shift through every chain, reset from an unknown state, memory BIST through the TAP,
+and the self-checking testbenches of the design.
 
 Usage: netlist_sim.py scan|reset|mbist --netlist NET.v --out FOLDER [--chains CHAINS.txt] [--bist BIST.txt]
                       [--sdf DELAYS.sdf --delays min|max] [+plusarg ...]
-       netlist_sim.py self-test scan|reset|mbist|timed --netlist NET.v --out FOLDER [--chains CHAINS.txt]
-                      [--bist BIST.txt] [--sdf DELAYS.sdf --delays min|max]
+       netlist_sim.py bench --bench TB.sv --top NAME [--include DIR ...] [--word WORD] --netlist NET.v --out FOLDER
+                      [--sdf DELAYS.sdf --delays min|max] [+plusarg ...]
+       netlist_sim.py self-test scan|reset|mbist|timed|bench --netlist NET.v --out FOLDER [--chains CHAINS.txt]
+                      [--bist BIST.txt] [--bench TB.sv --top NAME ...] [--sdf DELAYS.sdf --delays min|max] [+plusarg ...]
+
+A testbench passes on its one line WORD PASS (BENCH by default, none with --word '') and no line that
+starts with WORD FAIL. With delays it gets +clock_arrival_ns, the mean delay from the clk pin to its
+registers, and must print WORD FIGURE checks_from_ns and clock_to_output_ns.
 
 The simulator command comes from SIM_NETLIST_COMMAND, with {files} and {top} in it, or with an SDF file
 from SIM_TIMED_COMMAND, which also takes {delays}, {scope}, {sdf} and {violations}. SIM_SDF_COVERAGE
@@ -368,9 +375,117 @@ def write_mbist_include(instances, bist, path):
     path.write_text("\n".join(lines) + "\n")
 
 
-def run_simulation(test, netlist, out_dir, chains_path, plusargs, timeout, bist_path=None, timing=None):
+# The first flop of every two-flop synchronizer (stage1_q, the name that the scan stitcher also goes by)
+# samples a signal of another clock, which the SDC bounds by a maximum delay alone. A testbench whose clocks
+# run free puts an edge inside its window sooner or later, and the unknown from that check would stop the
+# handshake behind it. Timed testbench runs therefore leave out the setup, hold, recovery and removal
+# checks of these flops, and keep every other check.
+SYNCHRONIZER_FIRST_STAGE = re.compile(r"\(INSTANCE \S*\bstage1_q\b")
+SAMPLING_CHECKS = ("(SETUP ", "(HOLD ", "(SETUPHOLD ", "(RECOVERY ", "(REMOVAL ", "(RECREM ")
+
+
+def without_synchronizer_checks(source, target):
+    """A copy of an SDF file without the sampling checks of the synchronizers' first flops. Returns the number
+    of flops and of checks left out."""
+    flops = 0
+    dropped = 0
+    in_synchronizer = False
+    with open(source) as lines, open(target, "w") as copy:
+        for line in lines:
+            stripped = line.lstrip()
+            if stripped.startswith("(INSTANCE"):
+                in_synchronizer = bool(SYNCHRONIZER_FIRST_STAGE.match(stripped))
+                flops += in_synchronizer
+            elif in_synchronizer and stripped.startswith(SAMPLING_CHECKS):
+                dropped += 1
+                continue
+            copy.write(line)
+    if flops == 0 or dropped == 0:
+        raise Failure(f"no synchronizer first stage (stage1_q) with sampling checks in {source}")
+    return flops, dropped
+
+
+SDF_INTERCONNECT = re.compile(r"\(INTERCONNECT (\S+) (\S+) \(([-\d.:]+)\)")
+SDF_IOPATH = re.compile(r"\(IOPATH (\S+) (\S+) \(([-\d.:]+)\)")
+SDF_UNITS_NS = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0}
+
+
+def mean_clock_arrival(sdf, delays, port):
+    """Mean time from a rising edge at a clock port to the clock pins of the registers that it reaches, in ns,
+    through the wires, buffers and clock gates of an SDF file, with the earlier of each delay pair for min and
+    the later for max. The port budgets of the SDC count from this arrival."""
+    wires = {}
+    arcs = {}
+    masters = {}
+    unit_ns = None
+    instance = master = None
+    with open(sdf) as lines:
+        for line in lines:
+            stripped = line.lstrip()
+            if stripped.startswith("(TIMESCALE"):
+                match = re.match(r"\(TIMESCALE (\d+)\s*(fs|ps|ns)\)", stripped)
+                unit_ns = int(match.group(1)) * SDF_UNITS_NS[match.group(2)] if match else None
+            elif stripped.startswith("(CELLTYPE"):
+                master = stripped.split('"')[1]
+            elif stripped.startswith("(INSTANCE"):
+                instance = stripped[len("(INSTANCE"):].strip().rstrip(")").strip()
+                masters[instance] = master
+            elif stripped.startswith(("(INTERCONNECT", "(IOPATH")):
+                wire = stripped.startswith("(INTERCONNECT")
+                match = (SDF_INTERCONNECT if wire else SDF_IOPATH).match(stripped)
+                if not match:
+                    continue
+                values = [float(value) for value in match.group(3).split(":") if value]
+                delay = min(values) if delays == "min" else max(values)
+                if wire:
+                    wires.setdefault(match.group(1), []).append((match.group(2), delay))
+                else:
+                    arcs.setdefault((instance, match.group(1)), []).append((match.group(2), delay))
+    if unit_ns is None:
+        raise Failure(f"{sdf} gives no time scale")
+
+    # Buffers (Y) and clock gates (GCLK) are followed. An inverter would turn the edge, and none is expected.
+    arrival = {port: 0.0}
+    pending = [port]
+    registers = {}
+    while pending:
+        source = pending.pop()
+        for sink, wire in wires.get(source, []):
+            time = arrival[source] + wire
+            cell, pin = sink.rsplit(".", 1)
+            outputs = arcs.get((cell, pin), [])
+            if any(output in ("Q", "QN") for output, _ in outputs):
+                registers[sink] = time
+                continue
+            for output, delay in outputs:
+                if output not in ("Y", "GCLK"):
+                    continue
+                if masters.get(cell, "").startswith("INV"):
+                    raise Failure(f"the tree of {port} holds the inverter {cell}, which {sdf} can't be read through")
+                if arrival.get(f"{cell}.{output}", -1.0) < time + delay:
+                    arrival[f"{cell}.{output}"] = time + delay
+                    pending.append(f"{cell}.{output}")
+    if not registers:
+        raise Failure(f"{port} reaches no register clock pin through the wires of {sdf}")
+    return sum(registers.values()) / len(registers) * unit_ns, len(registers)
+
+
+def own_bench(test):
+    """The testbench of one of the simulations above, which prints its lines under the simulation's name."""
+    return {"file": SIM_DIR / f"{test}_tb.sv", "top": f"{test}_tb", "includes": [], "word": test.upper()}
+
+
+def line_prefix(bench):
+    return f"{bench['word']} " if bench["word"] else ""
+
+
+def run_simulation(test, netlist, out_dir, chains_path, plusargs, timeout, bist_path=None, timing=None, bench=None):
     """One simulation, with the layout's delays when timing names an SDF file and its delays (min or max).
-    Returns its figures and summary lines, raises Failure on any fault."""
+    A test other than scan, reset and mbist runs the given bench. Returns its figures and summary lines,
+    raises Failure on any fault."""
+    bench = bench or own_bench(test)
+    if not bench["file"].is_file():
+        raise Failure(f"testbench {bench['file']} does not exist")
     out_dir = out_dir.resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
     if not netlist.is_file():
@@ -394,20 +509,31 @@ def run_simulation(test, netlist, out_dir, chains_path, plusargs, timeout, bist_
     elif test == "mbist":
         write_mbist_include(instances, read_bist(bist_path), include_dir / "mbist_probe.svh")
 
-    top = f"{test}_tb"
+    top = bench["top"]
     file_list = out_dir / "files.f"
-    entries = [f"+incdir+{include_dir}", f"+incdir+{SIM_DIR}"] + [str(path) for path in files]
-    entries += [str(netlist.resolve()), str(SIM_DIR / f"{top}.sv")]
+    entries = [f"+incdir+{include_dir}", f"+incdir+{SIM_DIR}"]
+    entries += [f"+incdir+{path.resolve()}" for path in bench["includes"]] + [str(path) for path in files]
+    entries += [str(netlist.resolve()), str(bench["file"].resolve())]
     file_list.write_text("\n".join(entries) + "\n")
 
     violations = out_dir / "timing_violations.tsv"
+    bench_sdf = None
+    bench_lines = []
     if timing is None:
         command = setting("SIM_NETLIST_COMMAND").format(files=file_list, top=top)
     else:
         violations.unlink(missing_ok=True)
-        command = setting("SIM_TIMED_COMMAND").format(files=file_list, top=top, scope=f"{top}.dut",
-                                                       sdf=timing["sdf"].resolve(), delays=timing["delays"],
-                                                       violations=violations)
+        run_sdf = timing["sdf"].resolve()
+        if test == "bench":
+            # The testbench drives and samples the core's ports against the clock's mean arrival.
+            arrival, registers = mean_clock_arrival(timing["sdf"], timing["delays"], "clk")
+            plusargs = [f"+clock_arrival_ns={arrival:.4f}"] + list(plusargs)
+            bench_sdf = run_sdf = out_dir / "delays.sdf"
+            flops, dropped = without_synchronizer_checks(timing["sdf"], bench_sdf)
+            bench_lines = [f"clk reaches its {registers} registers {arrival:.3f} ns after the pin on average",
+                           f"sdf: {dropped} sampling checks of {flops} synchronizer first stages left out"]
+        command = setting("SIM_TIMED_COMMAND").format(files=file_list, top=top, scope=f"{top}.dut", sdf=run_sdf,
+                                                       delays=timing["delays"], violations=violations)
     command = shlex.split(command) + list(plusargs)
     log_path = out_dir / "sim.log"
     start = time.monotonic()
@@ -418,27 +544,48 @@ def run_simulation(test, netlist, out_dir, chains_path, plusargs, timeout, bist_
         raise Failure(f"the simulation ran past {timeout} s, log in {log_path}")
     except OSError as error:
         raise Failure(f"the simulator could not start: {error}")
+    finally:
+        if bench_sdf is not None:
+            bench_sdf.unlink()
     seconds = time.monotonic() - start
     log_text = log_path.read_text(errors="replace")
-    word = test.upper()
-    failures = [line for line in log_text.splitlines() if line.startswith(f"{word} FAIL")]
+    prefix = line_prefix(bench)
+    failures = [line for line in log_text.splitlines() if line.startswith(f"{prefix}FAIL")]
     for line in failures[:20]:
         print(line)
-    if result.returncode != 0:
+    if result.returncode != 0 and not failures:
         tail = "\n".join(log_text.splitlines()[-15:])
         raise Failure(f"the simulation ended with exit code {result.returncode} after {seconds:.0f} s, log in {log_path}\n{tail}")
-    figures = dict(re.findall(rf"^{word} FIGURE (\S+) (\S+)", log_text, re.M))
-    timed_lines = check_timed_run(log_text, log_path, figures, violations) if timing is not None else []
+
+    # A testbench that failed is still held to the timed checks, so that its failure is known to be its own.
+    figures = dict(re.findall(rf"^{re.escape(prefix)}FIGURE (\S+) (\S+)", log_text, re.M))
+    if timing is not None and test == "bench":
+        try:
+            missing = [name for name in ("checks_from_ns", "clock_to_output_ns") if float(figures.get(name, -1)) < 0]
+        except ValueError:
+            raise Failure(f"a figure of the testbench is not a number, log in {log_path}")
+        if missing:
+            raise Failure(f"the testbench measured no {' and no '.join(missing)} for the timed run, log in {log_path}")
+    timed_lines = []
+    if timing is not None:
+        timed_lines = bench_lines + check_timed_run(log_text, log_path, figures, violations)
     if failures:
-        raise Failure(f"{len(failures)} failures, log in {log_path}")
-    passed = [line for line in log_text.splitlines() if line.startswith(f"{word} PASS")]
+        for line in timed_lines:
+            print(line)
+        held = ", the timed checks held" if timing is not None else ""
+        raise Failure(f"{len(failures)} failures{held}, log in {log_path}")
+    if result.returncode != 0:
+        raise Failure(f"the simulation ended with exit code {result.returncode} after {seconds:.0f} s, log in {log_path}")
+    passed = [line for line in log_text.splitlines() if line.startswith(f"{prefix}PASS")]
     if len(passed) != 1:
-        raise Failure(f"no {word} PASS line in {log_path}")
-    summary = [line for line in log_text.splitlines() if line.startswith(f"{word} ")] + timed_lines
+        raise Failure(f"{len(passed)} {prefix}PASS lines in {log_path}, exactly one expected")
+    own_lines = [line for line in log_text.splitlines() if re.match(rf"{re.escape(prefix)}(PASS|FAIL|FIGURE)\b", line)]
+    summary = own_lines + timed_lines
     for line in summary:
         print(line)
     delays = f" with {timing['delays']} delays of {timing['sdf']}" if timing else " without delays"
-    summary.append(f"{test}: passed in {seconds:.0f} s on {netlist}{delays}")
+    name = bench["top"] if test == "bench" else test
+    summary.append(f"{name}: passed in {seconds:.0f} s on {netlist}{delays}")
     print(summary[-1])
     return figures, summary
 
@@ -549,6 +696,22 @@ def plant_unknown(netlist, target):
     raise Failure(f"no register found behind fwd_valid in {netlist}")
 
 
+def tie_input(netlist, port, target):
+    """Every pin on the net of an input port is tied low in a copy of the netlist."""
+    text, count = re.subn(rf"\.(\w+)\(\s*{re.escape(port)}\s*\)", r".\1(1'b0)", netlist.read_text())
+    if count == 0:
+        raise Failure(f"no pin on the net of {port} in {netlist}")
+    target.write_text(text)
+    return f"{port} tied low at {count} pin{'s' if count > 1 else ''} in a copy of the netlist"
+
+
+def tiny_delay(line):
+    """An SDF line with 10 fs for its delay or check."""
+    if line.lstrip().startswith(("(IOPATH ", "(INTERCONNECT ", "(SETUP ", "(HOLD ")):
+        return re.sub(r"\([-\d.]*::[-\d.]*\)", "(0.01::0.01)", line)
+    return line
+
+
 def edit_sdf(source, target, edit):
     """A copy of an SDF file with each line passed through edit, which returns the line to write."""
     with open(source) as lines, open(target, "w") as copy:
@@ -574,21 +737,18 @@ def timed_cases(out_dir):
             return re.sub(r"\([-\d.]*::[-\d.]*\)\)\s*$", "(700::700))\n", line)
         return line
 
-    def no_delay(line):
-        if line.lstrip().startswith(("(IOPATH ", "(INTERCONNECT ", "(SETUP ", "(HOLD ")):
-            return re.sub(r"\([-\d.]*::[-\d.]*\)", "(0.01::0.01)", line)
-        return line
-
     cases = [("a cell renamed", rename), ("setup limits of 700 ps in the BIST controller", tighten),
-             ("10 fs for every delay and check", no_delay)]
+             ("10 fs for every delay and check", tiny_delay)]
     return [(name, out_dir / f"bad_case{index}.sdf", edit) for index, (name, edit) in enumerate(cases)]
 
 
-def self_test(test, netlist, out_dir, chains_path, bist_path, timeout, timing=None):
+def self_test(test, netlist, out_dir, chains_path, bist_path, timeout, timing=None, bench=None, plusargs=()):
     """Every bad input must make the simulation fail."""
     out_dir.mkdir(parents=True, exist_ok=True)
     if test == "timed":
         return self_test_timed(netlist, out_dir, bist_path, timeout, timing)
+    if test == "bench":
+        return self_test_bench(netlist, out_dir, timeout, timing, bench, plusargs)
     cases = []
     if test == "scan":
         bad_chains = out_dir / "bad_chains.txt"
@@ -613,6 +773,36 @@ def self_test(test, netlist, out_dir, chains_path, bist_path, timeout, timing=No
     if missed:
         raise Failure(f"the {test} simulation passed with {'; '.join(missed)}")
     print(f"self-test {test}: each of {len(cases)} bad inputs failed")
+
+
+def self_test_bench(netlist, out_dir, timeout, timing, bench, plusargs):
+    """The testbench must fail on a netlist that never sees frame_ref, and with an SDF file given, on delays
+    too short to be the layout's, which its clock-to-output figure must show."""
+    cases = []
+    bad_netlist = out_dir / "bad_frame_ref_netlist.v"
+    cases.append((tie_input(netlist, "frame_ref", bad_netlist), bad_netlist, None))
+    if timing is not None:
+        cases.append(("10 fs for every delay and check", netlist, out_dir / "bad_delays.sdf"))
+    missed = []
+    for index, (description, case_netlist, bad_sdf) in enumerate(cases):
+        print(f"self-test bench: {description}")
+        case_timing = None
+        if bad_sdf is not None:
+            edit_sdf(timing["sdf"], bad_sdf, tiny_delay)
+            case_timing = {"sdf": bad_sdf, "delays": timing["delays"]}
+        try:
+            run_simulation("bench", case_netlist, out_dir / f"case{index}", None, plusargs, timeout, None, case_timing,
+                           bench)
+        except Failure as failure:
+            print(f"caught: {str(failure).splitlines()[0]}")
+            continue
+        finally:
+            if bad_sdf is not None:
+                bad_sdf.unlink()
+        missed.append(description)
+    if missed:
+        raise Failure(f"{bench['top']} passed with {'; '.join(missed)}")
+    print(f"self-test bench: {bench['top']} failed on each of {len(cases)} bad inputs")
 
 
 def self_test_timed(netlist, out_dir, bist_path, timeout, timing):
@@ -640,14 +830,18 @@ def self_test_timed(netlist, out_dir, bist_path, timeout, timing):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("test", choices=["scan", "reset", "mbist", "self-test"])
-    parser.add_argument("self_test_of", nargs="?", choices=["scan", "reset", "mbist", "timed"])
+    parser.add_argument("test", choices=["scan", "reset", "mbist", "bench", "self-test"])
+    parser.add_argument("self_test_of", nargs="?", choices=["scan", "reset", "mbist", "timed", "bench"])
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--chains", type=Path)
     parser.add_argument("--bist", type=Path)
     parser.add_argument("--sdf", type=Path)
     parser.add_argument("--delays", choices=["min", "max"])
+    parser.add_argument("--bench", type=Path)
+    parser.add_argument("--top")
+    parser.add_argument("--include", type=Path, action="append", default=[])
+    parser.add_argument("--word", default="BENCH")
     parser.add_argument("--timeout", type=int, default=300)
     arguments, plusargs = parser.parse_known_args()
     unknown = [word for word in plusargs if not word.startswith("+")]
@@ -656,17 +850,23 @@ def main():
     if (arguments.sdf is None) != (arguments.delays is None):
         parser.error("--sdf and --delays go together")
     timing = {"sdf": arguments.sdf, "delays": arguments.delays} if arguments.sdf else None
+    bench = None
+    if "bench" in (arguments.test, arguments.self_test_of):
+        if arguments.bench is None or arguments.top is None:
+            parser.error("a testbench run needs --bench and --top")
+        bench = {"file": arguments.bench, "top": arguments.top, "includes": arguments.include,
+                 "word": arguments.word}
     summary_path = arguments.out / "summary.txt"
     try:
         if arguments.test == "self-test":
             if arguments.self_test_of is None:
                 parser.error("self-test needs the name of a simulation")
             self_test(arguments.self_test_of, arguments.netlist, arguments.out, arguments.chains, arguments.bist,
-                      arguments.timeout, timing)
+                      arguments.timeout, timing, bench, plusargs)
         else:
             summary_path.unlink(missing_ok=True)
             figures, summary = run_simulation(arguments.test, arguments.netlist, arguments.out, arguments.chains,
-                                              plusargs, arguments.timeout, arguments.bist, timing)
+                                              plusargs, arguments.timeout, arguments.bist, timing, bench)
             (arguments.out / "figures.txt").write_text("".join(f"{key} {value}\n" for key, value in figures.items()))
             summary_path.write_text("\n".join(summary) + "\n")
     except Failure as failure:

@@ -131,6 +131,10 @@ $(ECO_DB): $(STAMP_DIR)/eco.sum
 	@grep -A3 "^timing after the ECO" $(LAYOUT_DIR)/eco.log
 	@grep "^eco:" $(LAYOUT_DIR)/eco.log
 
+# The routed database that the final views, checks and simulations read: the threshold ECO's, or one that a
+# later stage hands in (the functional ECO in eco/, run by a make of its own with BUILD_DIR set to its folder).
+FINAL_STAGE_DB ?= $(ECO_DB)
+
 # Timing after the clock tree and after routing in every mode, read by the sign-off timer one corner
 # a session: setup at the slow corner, hold at the fast one. Each stage adds its lines to the run table.
 STAGE_TIMING_CORNERS = slow fast
@@ -143,7 +147,7 @@ $(LAYOUT_DIR)/cts_timing_%.tsv: $(CTS_DB) flow/stage_timing.tcl $(wildcard const
 	TIMING_PARASITICS=placement TIMING_OUT=$(basename $@) $(SIGNOFF_TIMER) flow/stage_timing.tcl \
 	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
 
-$(LAYOUT_DIR)/route_timing_%.tsv: $(ECO_DB) flow/stage_timing.tcl flow/macro_clocks.tcl $(wildcard constraints/*.sdc)
+$(LAYOUT_DIR)/route_timing_%.tsv: $(FINAL_STAGE_DB) flow/stage_timing.tcl flow/macro_clocks.tcl $(wildcard constraints/*.sdc)
 	TIMING_DEF=$(FINAL_DEF) TIMING_MODE=$(firstword $(subst -, ,$*)) TIMING_CORNER=$(lastword $(subst -, ,$*)) \
 	TIMING_PARASITICS=extracted TIMING_OUT=$(basename $@) $(SIGNOFF_TIMER) flow/stage_timing.tcl \
 	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
@@ -166,7 +170,7 @@ space := $(empty) $(empty)
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 .PHONY: gds
 gds: $(GDS_FILE)
-$(GDS_FILE): $(ECO_DB) flow/gds.py
+$(GDS_FILE): $(FINAL_STAGE_DB) flow/gds.py
 	python3 flow/gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --black-box '^($(subst $(space),|,$(MACROS)))$$' \
 	  --out $(FINAL_DIR)/$(DESIGN).new.gds > $(FINAL_DIR)/gds.log 2>&1 || (cat $(FINAL_DIR)/gds.log; exit 1)
@@ -221,7 +225,7 @@ $(BUILD_DIR)/%.png: $(STAMP_DIR)/picture_%.sum
 	  || (tail -20 $(LAYOUT_DIR)/$*_picture.log; exit 1)
 
 # the routed layout's power grid below M9, over the memories and cells
-$(STAMP_DIR)/picture_grid.sum: $(ECO_DB) flow/picture.tcl FORCE
+$(STAMP_DIR)/picture_grid.sum: $(FINAL_STAGE_DB) flow/picture.tcl FORCE
 	@$(call stamp,$(FINAL_DEF) flow/picture.tcl,CELL_LEFS MACRO_LEFS TECH_LEF)
 
 $(BUILD_DIR)/grid.png: $(STAMP_DIR)/picture_grid.sum
@@ -240,7 +244,7 @@ POWER_SOURCES = $(LAYOUT_DIR)/power_sources.toml
 $(POWER_SOURCES): $(FLOORPLAN_DB) flow/power_sources.py
 	python3 flow/power_sources.py $(LAYOUT_DIR)/floorplan.def $@
 
-$(FINAL_DEF): $(ECO_DB)
+$(FINAL_DEF): $(FINAL_STAGE_DB)
 	@test -f $@
 
 # Drop of one rail on a layout, for sizing the grid: the instance power of a sign-off power run with
@@ -295,43 +299,48 @@ include tools/sim.mk
 include sim/sim.mk
 include flow/handoff.mk
 include tests/tests.mk
+include eco/eco.mk
+include tests/frame_ref.mk
 
 # The test command of every landing: the model's self-test and the RTL proofs, the RTL checks of the
-# sign-off command (bench and mutants) for both speed grades, the flow at full size through routing, the
-# ECO and GDS with its floorplan, scan and routed checks, the equivalence of the routed netlist to the
-# RTL, and the early sign-off run of both grades on the placed DEF.
-SIGNOFF_CONFIGS = signoff/sftd.toml signoff/sftd_1500.toml
+# sign-off command (bench and mutants) for both speed grades after the ECO, the flow at full size through
+# routing with its floorplan, scan and routed checks, the ECO on that database through incremental routing,
+# the equivalence of both routed netlists to their RTL, and the early sign-off run of both grades on the
+# placed DEF.
+BASE_CONFIGS = signoff/sftd.toml signoff/sftd_1500.toml
+SIGNOFF_CONFIGS = signoff/sftd_eco.toml signoff/sftd_1500_eco.toml
 SIGNOFF_CORES = 8
 SIGNOFF_FUNCTION_CORES = $(SIGNOFF_CORES)
-.PHONY: test test-model test-function test-layout test-early signoff
+.PHONY: test test-model test-function test-layout test-early signoff signoff-base
 
-# The RTL checks of both grades run beside the flow and the reset_row0 bench, four cores each against the
+# The RTL checks of both grades run beside the flow and the RTL benches, four cores each against the
 # flow's eight; the flow's timing runs of two threads each fill the other job slots.
 test: test-model
 	$(MAKE) --no-print-directory -j 4 test-function test-layout test-cases SIGNOFF_FUNCTION_CORES=4
 
-test-layout: flow $(POWER_SOURCES) check-routed equiv-layout
+test-layout: flow $(POWER_SOURCES) check-routed equiv-layout eco-base eco-layout
+	$(ECO_MAKE) equiv-layout
 	$(MAKE) --no-print-directory test-early
 
 test-model:
 	python3 -m pytest -q tests
 
 .PHONY: test-cases
-test-cases: test-reset-row0 test-reset-row0-self-test
+test-cases: test-reset-row0 test-reset-row0-self-test test-frame-ref test-frame-ref-frozen
 
 # both grades side by side, each in its own folder
-FUNCTION_RUNS = $(foreach config,$(SIGNOFF_CONFIGS),function-$(basename $(notdir $(config))))
+FUNCTION_RUNS = $(foreach config,$(SIGNOFF_CONFIGS) $(BASE_CONFIGS),function-$(basename $(notdir $(config))))
 .PHONY: $(FUNCTION_RUNS)
 test-function:
-	$(MAKE) --no-print-directory -k -j 2 $(FUNCTION_RUNS)
+	$(MAKE) --no-print-directory -k -j 2 $(foreach config,$(SIGNOFF_CONFIGS),function-$(basename $(notdir $(config))))
 
-$(FUNCTION_RUNS): function-%:
+$(FUNCTION_RUNS): function-%: $(ECO_SRC)/patched
 	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_FUNCTION_CORES) \
 	  --out build/signoff/function_$*
 
 # the early runs of both grades side by side, four cores each
 SIGNOFF_EARLY_CORES = 4
-EARLY_RUNS = $(foreach config,$(SIGNOFF_CONFIGS),early-$(basename $(notdir $(config))))
+EARLY_RUNS = $(foreach config,$(BASE_CONFIGS),early-$(basename $(notdir $(config))))
 .PHONY: $(EARLY_RUNS)
 test-early: $(PLACE_DB)
 	$(MAKE) --no-print-directory -k -j 2 $(EARLY_RUNS)
@@ -339,19 +348,38 @@ test-early: $(PLACE_DB)
 $(EARLY_RUNS): early-%: $(PLACE_DB)
 	signoff run signoff/$*.toml --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_EARLY_CORES) --out build/signoff/early_$*
 
-# Every stage, the hand-off views, the project's own checks and simulations, then the whole sign-off
-# run of each grade alone, one after the other, and the checks that read their figures.
-# SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+# The release's database rebuilt and checked, the ECO on it with its hand-off views, the project's own
+# checks and simulations, then the whole sign-off run of each grade's ECO configuration alone, one after the
+# other, and the checks that read their figures. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_INPUTS = flow $(POWER_SOURCES) check-routed handoff bist-description sim sim-self-test equiv-layout \
-  equiv-self-test
-.PHONY: signoff-inputs
+SIGNOFF_INPUTS = flow $(POWER_SOURCES) check-routed eco-base eco-inputs
+.PHONY: signoff-inputs signoff-base-inputs
+# Runs the whole sign-off of configurations $(1), then the target checks of each by the make $(2).
+define signoff_runs
+	@status=0; for config in $(1); do echo "signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
+	  signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
+	for config in $(1); do name=$$(basename $$config .toml); \
+	  $(2) check-targets BENCH_REPORT=build/signoff/$$name/report.json || status=1; done; \
+	exit $$status
+endef
+
+# The ECO's netlist simulations of the frame reference bench with the layout's delays take four cores for
+# over an hour, so they run beside the sign-off runs, which take eight.
+.PHONY: signoff-runs
 signoff:
 	$(MAKE) --no-print-directory -j 4 signoff-inputs
-	@status=0; for config in $(SIGNOFF_CONFIGS); do echo "signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
-	  signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do name=$$(basename $$config .toml); \
-	  $(MAKE) --no-print-directory check-targets BENCH_REPORT=build/signoff/$$name/report.json || status=1; done; \
-	exit $$status
+	$(MAKE) --no-print-directory -j 2 signoff-runs eco-netlist-benches
+
+signoff-runs:
+	$(call signoff_runs,$(SIGNOFF_CONFIGS),$(ECO_MAKE))
 
 signoff-inputs: $(SIGNOFF_INPUTS)
+
+# the frozen design of release 1.2 alone, judged by its own configurations
+BASE_INPUTS = flow $(POWER_SOURCES) check-routed handoff bist-description sim sim-self-test equiv-layout \
+  equiv-self-test
+signoff-base:
+	$(MAKE) --no-print-directory -j 4 signoff-base-inputs
+	$(call signoff_runs,$(BASE_CONFIGS),$(MAKE) --no-print-directory)
+
+signoff-base-inputs: $(BASE_INPUTS)

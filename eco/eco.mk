@@ -103,8 +103,10 @@ eco-checks: $(ECO_FINAL_DB) $(ECO_SYNTH_NETLIST)
 	@$(ECO_MAKE) -j 4 $(ECO_CHECKS)
 
 # the RTL benches of the fix, and both benches on the ECO's netlist
-eco-benches: test-frame-ref test-frame-ref-frozen $(ECO_FINAL_DB) $(ECO_SYNTH_NETLIST)
-	@$(ECO_MAKE) test-frame-ref-netlist test-reset-row0-netlist
+eco-benches: test-frame-ref test-frame-ref-frozen
+
+eco-netlist-benches: $(ECO_FINAL_DB) $(ECO_SYNTH_NETLIST)
+	@$(ECO_MAKE) test-reset-row0-netlist test-frame-ref-netlist
 
 # the whole block after the ECO
 ECO_PICTURE = $(ECO_DIR)/eco.png
@@ -124,7 +126,7 @@ eco-span-check:
 eco-span: $(ECO_SRC)/patched eco-span-check
 	python3 eco/span.py --measure
 
-.PHONY: eco-inputs eco-benches eco-pictures eco-span eco-span-check
+.PHONY: eco-inputs eco-benches eco-netlist-benches eco-pictures eco-span eco-span-check
 eco-inputs: eco-views eco-checks eco-benches eco-pictures eco-span
 
 endif

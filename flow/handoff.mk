@@ -8,7 +8,7 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 # the routed layout, as the route stage leaves it
 FINAL_DB = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN).v
-$(FINAL_DB) $(FINAL_NETLIST): $(ECO_DB)
+$(filter-out $(FINAL_STAGE_DB),$(FINAL_DB) $(FINAL_NETLIST)): $(FINAL_STAGE_DB)
 	@test -f $@
 
 # The top level lands its bumps on the M9 straps, so VDD and VSS are pins there and every

@@ -396,3 +396,105 @@ already in release 1.1 and were not changed.
      - sign-off's slew check at SS (``electrical``), and ``flow/check_macro_clocks.py`` in ``make
        check-routed``, which reads each macro clock pin's slew in every mode at SS and FF against the limit.
        Run signoff-5: both pass, with at most 64.5 ps at SS and 32.2 ps at FF
+
+Release 1.2 RTL and the functional ECO
+======================================
+
+After release 1.2 was signed off, its RTL was reviewed against the interface specification by a reviewer who
+had no part in it. The reviewer read the requirements, both specifications, this table and the whole RTL (the
+SSS and DMRS tables, the twiddle ROM and the FFT butterfly excepted), worked resets of each domain, APB traffic
+during a search, a full tracker, held-back reports, the wrap of the frame reference, saturated input, BIST entry
+and exit and scan values through it, and ran one RTL simulation of the whole block. That gave DR-18. The fix is
+an ECO on the routed database of release 1.2, and a second reviewer read its plan together with the tracker,
+ingest, the interface specification, the flow and the sign-off configurations, which gave DR-19 to DR-23. All
+the fixes are part of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - With the tracker idle after its post-reset clear and one strobe, ``frame_ref`` high for two ``clk``
+       cycles took the period counter from 1 to 3 in an RTL simulation, and a three-cycle pulse took it from 3
+       to 5. In ``ST_IDLE`` the launch of the sweep cleared ``sweep_pending`` only when no ``ref_pulse`` came in
+       the same cycle, so the second cycle of the pulse started a period of its own. A chip whose frame timer
+       runs slower than ``clk`` gives such a pulse at every boundary. Then only 8 history slots are written,
+       votes stop at 8, a ``VOTE.vote_min`` above 8 suppresses every report and the report's period field steps
+       by 2. One-cycle pulses 1,024 cycles apart never meet it.
+     - low for conforming pulses, high for a frame timer slower than ``clk``
+     - ``sweep_pending`` is cleared in the last cycle of the sweep, and that clear wins over a ``ref_pulse`` in
+       the same cycle (DR-19). The change is an ECO on the routed database of release 1.2 (DR-22)
+     - bench ``frame_ref_tb`` at both grades (``make test-frame-ref``, and ``test-frame-ref-netlist`` on the
+       ECO netlist). On the RTL of release 1.2 (``make test-frame-ref-frozen``) wide2, wide3, close, sweep100
+       and sweep400 fail with "report period 2, expected 1" and the measurement in slot 2 instead of 1, and
+       single and after pass
+   * - DR-19
+     - A fix in the launch cycle alone still splits a three-cycle pulse. With ``ref_pulse`` high in cycles T to
+       T+2 at an idle tracker, T sets ``sweep_pending``, T+1 launches the sweep and clears it, and T+2, inside
+       the sweep, sets it again. A second sweep follows about 515 cycles later and slot p+1 stays empty. Two
+       one-cycle pulses 2 to about 514 cycles apart do the same.
+     - high
+     - A pulse that comes while the sweep runs, up to its last cycle, starts no period either, so
+       ``sweep_pending`` is cleared when the sweep ends. The longest span from a pulse at the pin to the last
+       cycle of its sweep is 799 cycles (specification, section Tracker and vote), 225 below the 1,024 that
+       legal pulses keep. The closest pulses of a released case (``apb_coef``, 801 cycles apart) lie 2 beyond
+       it and keep their outcome
+     - patterns wide3, sweep100 and sweep400 of ``frame_ref_tb``. ``make eco-span`` checks the span against
+       the closest pulses of every released case and measures it with a probe in the tracker: 799 at most in a
+       directed bench, 518 in every released case of both grades. The released cases give the same model files
+   * - DR-20
+     - The locked bench can't play the ECO's test. Its case loader wants strictly increasing instants and
+       drives one cycle an entry, so neither a three-cycle pulse nor two pulses in one instant can be written,
+       and the design files of both grades already hold the sign-off command's limit of 12 runs.
+     - medium
+     - The test is a bench of its own (``frame_ref_tb``, which comes with the ECO's patch) as the DR-16 bench
+       is, listed as an extra bench in both ECO configurations so that coverage and mutants see it. The model
+       absorbs pulses the same way
+     - the bench's runs on the patched RTL and the ECO netlist, and the sign-off runs of the ECO
+       configurations (run signoff-6)
+   * - DR-21
+     - ``signoff/sftd_common.toml`` set ``[files]``. An ECO configuration that includes it and names the
+       patched synthesis stops with SIGNOFF ERROR, because included files can't override each other.
+     - medium
+     - ``[files]`` moved into ``signoff/sftd.toml`` and ``signoff/sftd_1500.toml``, which changes no built
+       file. The ECO configurations ``signoff/sftd_eco.toml`` and ``signoff/sftd_1500_eco.toml`` set their own,
+       with a design file that names the patched copy
+     - ``signoff validate`` of the four configurations, and the sign-off runs of the ECO configurations (run
+       signoff-6)
+   * - DR-22
+     - The frozen final netlist holds clock, hold and repair buffers, resized cells and threshold swaps that no
+       synthesis has. A change written from its gate-level difference to a fresh synthesis removes start
+       cells, and one removed cell fails the frozen placement item.
+     - medium
+     - The change is taken from a proof of the frozen netlist against the patched RTL's synthesis, register by
+       register, in which only the data of ``u_tracker.sweep_pending`` fails (of 33,642 compare points). A
+       metal-only change was tried first. It rewired one or two pins of the two cells that feed the flip-flop
+       alone (an AO221 and an inverter) to each of the 270 nets and tie levels that depend only on the
+       registers and reset of the new next state, and no rewire computes it, because the sweep's end exists
+       only inverted and no cell is free. Two new cells were therefore placed in free sites beside the
+       flip-flop, a NOR2x1 (``sweep_pending`` and not reset) and an OA21x2 (the released next state or that,
+       and not the sweep's end), in place of 3 and 4 fill cells. Six nets were routed again with no router
+       violation. ``cells_removed`` and ``cells_moved`` are at most 0
+     - the frozen check of each ECO configuration, which passes: ports, pins, pin order, outline, placement
+       and clock tree kept, 2 cells added, none removed or moved, 6 nets rerouted. Equivalence of the ECO
+       netlist with the patched RTL's synthesis in the sign-off runs of the ECO configurations (run signoff-6)
+   * - DR-23
+     - Ingest stamps the reference in every cycle in which ``frame_ref`` is high. A two-cycle pulse is
+       stamped at its second cycle, which can move ``ref_frac`` by 1/16 sample against a one-cycle pulse at
+       1.35 GHz, and a pulse absorbed 250 cycles after the first moves it by 11/16 sample although it starts no
+       period.
+     - low
+     - None in the RTL. An edge detector would add a flip-flop, which the ECO may not add. The interface
+       specification states that a wide pulse is stamped at its last cycle and that an absorbed pulse still
+       moves the reference, and the model does the same
+     - ``frame_ref_tb`` checks the report offset of every pattern against the model, including wide3, whose
+       last cycle falls on the next strobe
+
+The first reviewer also found that the interface specification gave ``bist_sel`` two ``clk`` edges to reach
+the macros, where the synchronizer and the wrapper's ``sel_q`` take three. Only the text was wrong, and it now
+says three.

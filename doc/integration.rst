@@ -167,8 +167,8 @@ registers cross into the core and back, which takes about three to five ``pclk``
 Some accesses wait longer:
 
 * ``COEF_LOAD`` waits for a gap in the correlator's coefficient reads, at most one sweep (192 ``clk`` cycles).
-* ``TABLE_CMD`` waits for the tracker to be idle. The clear after a core reset and a period sweep take 256
-  ``clk`` cycles each, and a measurement that was under way when ``track_en`` went to 0 is finished first.
+* ``TABLE_CMD`` waits for the tracker to be idle. The clear after a core reset takes 256 ``clk`` cycles and a
+  period sweep 512, and a measurement that was under way when ``track_en`` went to 0 is finished first.
 
 While the core is in reset, every core register answers at once with ``apb_slverr``.
 
@@ -297,3 +297,27 @@ apply (the kit has none), nor do flat timing across levels, a frozen database or
 figures that rest on the typical-only memory views above are estimates, and so is the drop, which depends on
 the memory power. The kit has no LVS deck of its own for ASAP7, so LVS is the sign-off command's comparison of
 the layout with the netlist.
+
+Release 1.3
+===========
+
+Release 1.3 changes the period count for wide and close ``frame_ref`` pulses, and no other function. A pulse
+that comes while an earlier one waits for its period sweep, or while that sweep runs, now starts no period of
+its own. A pulse up to 515 cycles wide, such as a frame timer on a slower clock gives, therefore starts one
+period, where release 1.2 started two for any pulse of two or more cycles. It is referenced to its last cycle,
+and a pulse that is absorbed still moves the reference. Pulses 796 or more cycles apart always start a period
+each, so one-cycle pulses at least 1,024 cycles apart, as the interface specification asks, behave as before.
+The interface specification, section Frame reference, gives the rule and the window in between.
+
+The change was made as an ECO on the routed database of release 1.2. Two cells were placed in free sites
+beside ``u_tracker.sweep_pending`` (a NOR2x1 and an OA21x2, in place of fill cells), and six nets were routed
+again. Ports, pins, pin order, outline, placement and the clock tree are those of release 1.2, and no cell was
+removed or moved. The LEF abstract is therefore the same as in release 1.2 (hand-off of run signoff-6).
+
+The hand-off views come from the ECO's database. ``make signoff`` rebuilds release 1.2's database in
+``build/sftd/``, checks it against the release, makes the ECO on it and writes the views with the same file
+names into ``build/eco/handoff/`` (LEF, Liberty, netlist, SPEF and SDC), the GDS into
+``build/eco/final/sftd.gds`` and the BIST descriptions into ``build/eco/mbist/``. The views in
+``build/sftd/handoff/`` are those of release 1.2 and are not handed off. The drop and clock insertion tables
+above are from release 1.2 (run signoff-5). The figures of the ECO layout come from the sign-off runs of the
+ECO configurations (run signoff-6).

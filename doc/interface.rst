@@ -46,7 +46,7 @@ Ports
      - in
      - 1
      - ``clk``
-     - one-cycle pulse at the local 10 ms boundary
+     - pulse at the local 10 ms boundary, normally one cycle (section Frame reference)
    * - ``fwd_valid``
      - out
      - 1
@@ -137,9 +137,81 @@ Frame reference
 ``frame_ref`` may come at any cycle. Ingest takes the last strobe before it (a strobe in the same cycle counts,
 with phase 0) and the number of cycles since that strobe, and a period starts. A pulse that comes before the
 first strobe after a core reset is ignored. Pulses must come at most 45,055 instants apart, and at least
-1,024 ``clk`` cycles apart to start a period each. A period start sweeps the tracker's rows for about 520
-cycles, and a pulse that comes while an earlier one still waits for its sweep starts no period of its own. The first latched
-pulse after reset sets ``STATUS.ref_seen``, and no peak is issued before it.
+1,024 ``clk`` cycles apart to start a period each. The first latched pulse after reset sets
+``STATUS.ref_seen``, and no peak is issued before it.
+
+A pulse is normally one cycle wide, but wider and closer pulses are defined as well. Ingest takes the reference
+in every cycle in which ``frame_ref`` is high, so a wide pulse is referenced to its last cycle, counted from the
+next strobe if it runs onto one. A period start makes the tracker sweep all 256 rows before it takes anything
+else. A pulse that comes while an earlier one still waits for its sweep, or while that sweep runs up to its
+last cycle, starts no period of its own, but it still moves the reference. A pulse up to 515 cycles wide
+therefore starts one period, referenced to its last cycle.
+
+The tracker sees a pulse 4 cycles after the pin. The sweep waits for the job that the tracker is doing, so its
+last cycle comes 518 cycles after the pin cycle of the pulse that started the period when the tracker is idle,
+and at most 799 cycles after it, behind a measurement whose lookup misses all 256 rows (specification, section
+Tracker and vote). A later pulse is absorbed when it reaches the tracker no later than that last cycle. Counted
+from the first cycle of the pulse that started the period, a later pulse (or a later cycle of the same pulse)
+has this outcome:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Spacing (``clk`` cycles)
+     - Outcome
+   * - 1 to 514
+     - absorbed
+   * - 515 to 795
+     - a new period if the tracker was idle when the first pulse reached it, otherwise absorbed or not,
+       depending on the job that the sweep waited for (order free)
+   * - 796 and more
+     - a new period
+
+The legal spacing of 1,024 cycles is 229 cycles above the longest spacing that can be absorbed.
+
+The frame reference testbench plays the patterns below at both grades, with one LTE FDD cell on real-time
+strobes. Except in wide3, the last high cycle falls on the first cycle with ``ref_frac`` 8 after the strobe of
+instant 4 (176 cycles after it at 1.35 GHz, 196 at 1.5 GHz), and the cell is then reported with offset 16,351.
+The report's period field is the number of periods started, and the measurement stands in that history slot
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 43 10 35
+
+   * - Pattern
+     - Pulses
+     - Periods
+     - Stamp
+   * - single
+     - one, 1 cycle
+     - 1
+     - its cycle
+   * - wide2
+     - one, 2 cycles
+     - 1
+     - the second cycle
+   * - wide3
+     - one, 3 cycles, the last on the strobe of instant 5
+     - 1
+     - instant 5, phase 0 (offset 16,343)
+   * - close
+     - two of 1 cycle, 6 cycles apart
+     - 1
+     - the second pulse
+   * - sweep100
+     - two of 1 cycle, 100 cycles apart (the second during the sweep of the first)
+     - 1
+     - the second pulse
+   * - sweep400
+     - two of 1 cycle, 400 cycles apart (the second during the sweep of the first)
+     - 1
+     - the second pulse
+   * - after
+     - two of 1 cycle, 1,024 cycles apart
+     - 2
+     - the second pulse, which starts period 2
 
 Reports
 =======
@@ -392,6 +464,10 @@ Requests that meet
      - The older write is dropped and counted in ``CNT_OVERRUN``. The instant index counts both strobes
    * - ``frame_ref`` and a strobe in one cycle
      - The pulse is taken after that strobe, with phase 0
+   * - ``frame_ref`` and a period sweep that waits or runs
+     - The pulse starts no period and still moves the reference. A pulse that reaches the tracker in the last
+       cycle of the sweep is absorbed as well, and the first that reaches it after that cycle starts the next
+       period (section Frame reference)
    * - ``COEF_LOAD`` against coefficient reads of a sweep
      - The write takes the first cycle without a coefficient read. A sweep running during the load sees old or
        new contents for each 256-bit word (order free). Load with ``search_en`` at 0 for exact correlations
@@ -461,7 +537,7 @@ What each reset does alone
        master is reset with the slave and starts a new access, setup phase first, after the reset
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected, and ``scan_mode`` and ``bist_sel`` go to 0,
-       without ``tck``. ``bist_sel`` reaches the macros two ``clk`` edges later. A run in progress stops, and
+       without ``tck``. ``bist_sel`` reaches the macros three ``clk`` edges later. A run in progress stops, and
        the core must be reset before functional use. No BIST run starts
 
 No port accepts a transfer while the logic behind it is in reset.

@@ -291,6 +291,12 @@ that strobe (``ref_phase``, 0 to 511, saturating), and converts them::
 ``PHASE_SCALE`` is 2983 at 1.35 GHz (351.5625 cycles an instant) and 2684 at 1.5 GHz (390.625 cycles), where
 ``ref_phase`` reaches 390 and ``ref_frac`` still stays within 15.
 
+Ingest latches ``ref_index`` and ``ref_phase`` in every cycle in which ``frame_ref`` is high. A wide pulse is
+therefore stamped at its last cycle, and a pulse that the tracker absorbs into the period of an earlier one
+(section Tracker and vote) still moves the reference. An edge detector would avoid both, but it costs a
+flip-flop, which the ECO of release 1.3 could not add, so the interface specification states the behaviour
+instead.
+
 The subtraction waits until the cell is identified, because only then is its half frame known::
 
     D     = (P16 - ref16) mod 2^20,  less 2^20 when D >= 16 * 45056
@@ -330,10 +336,10 @@ samples after the reference has its subframe 0 PSS at ``R + 2664.5``, which give
 Tracker and vote
 ----------------
 
-A 4-bit period counter advances at each period start (a ``frame_ref`` that ingest latches), and its value is
-the slot that the new measurements go to. Row ``r`` of the cell table holds cell ``r``, and row ``r`` of history
-bank ``b`` holds its slots ``2b`` (bits ``[31:0]``) and ``2b + 1`` (bits ``[63:32]``). A cell is keyed by
-stream, RAT, PCI and SSB index (0 for LTE).
+A 4-bit period counter advances at each period start, and its value is the slot that the new measurements go
+to. Row ``r`` of the cell table holds cell ``r``, and row ``r`` of history bank ``b`` holds its slots ``2b``
+(bits ``[31:0]``) and ``2b + 1`` (bits ``[63:32]``). A cell is keyed by stream, RAT, PCI and SSB index (0 for
+LTE).
 
 At a period start the tracker first sweeps all 256 rows, invalidates the new period's slot and frees every
 cell whose 16 slots are then all invalid. Only then does it write measurements of the new period. A measurement
@@ -350,6 +356,56 @@ The slot with the most votes wins, ties going to the most recent slot. A report 
 least ``VOTE.vote_min`` votes. An LTE cell whose SSS is misread in 3 of 16 periods holds 13 slots at ``T`` and 3
 at ``T + F/2``, so ``T`` wins 13 to 3. Because old slots expire after 16 periods, a cell that moves or stops
 is forgotten within 16 periods.
+
+Period start
+~~~~~~~~~~~~
+
+Ingest passes every cycle in which ``frame_ref`` is high to the tracker as ``ref_pulse``, 4 cycles after the
+pin, and ``ref_pulse`` sets ``sweep_pending``. In ``ST_IDLE`` a pending sweep goes ahead of a table access and
+a measurement. The tracker advances the period counter and enters ``ST_SWEEP``, which reads and writes back
+the 256 rows at two cycles a row. ``sweep_pending`` is cleared in the last cycle of the sweep (``ST_SWEEP``
+with no rows left and the read and write pipeline empty), and that clear wins over a ``ref_pulse`` in the same
+cycle. A pulse that comes while an earlier one waits for its sweep, or while that sweep runs up to its last
+cycle, therefore starts no period, and a pulse of any width up to the end of the sweep counts once.
+
+Release 1.2 cleared ``sweep_pending`` when the sweep was launched, and only if no ``ref_pulse`` came in that
+cycle. A pulse two cycles wide then advanced the period counter by 2, and a pulse during the sweep set
+``sweep_pending`` again for a second sweep (design review, DR-18 and DR-19). The new rule came in release 1.3
+as an ECO on the routed database of release 1.2, which adds two cells in front of ``sweep_pending`` and
+changes nothing else (integration notes, section Release 1.3).
+
+Whether a second pulse is absorbed depends on how long the sweep of the first waits for the job in progress.
+The longest span, from a pulse at the pin to the last cycle of its sweep, comes when the pulse reaches the
+tracker in the cycle in which a measurement is taken and its lookup then misses all 256 rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Term
+     - Cycles
+   * - ``frame_ref`` at the pin to ``ref_pulse``
+     - 4
+   * - ``ref_pulse`` to the first cycle of the sweep: a lookup of 256 rows that misses, then allocation, read,
+       capture, write, the vote and the launch
+     - 283
+   * - the sweep, from its first cycle to its last
+     - 512
+   * - span
+     - 799
+   * - legal spacing of pulses (interface specification, section Frame reference)
+     - 1,024
+   * - margin
+     - 225
+
+The other jobs wait less. At an idle tracker the sweep starts 2 cycles after ``ref_pulse``, so the span is
+518, a table access makes it at most 521, and the post-reset clear at most 769. A later pulse reaches the
+tracker 4 cycles after its pin and is absorbed when that is no later than the last cycle of the sweep. At an
+idle tracker pulses up to 514 cycles apart are therefore absorbed and those 515 or more apart start a period,
+while pulses 796 or more apart always start their own. ``make eco-span`` checks the span against the closest
+pulses of every released case, and measures it with a probe bound into the tracker. The probe gave 799 cycles
+at most in a directed bench and 518 in every released case of both grades. The closest pulses of a released
+case are 801 cycles apart (``apb_coef``), 2 cycles beyond the span, so every released case keeps its outcome.
 
 Field widths
 ------------

@@ -331,7 +331,7 @@ test-cases: test-reset-row0 test-reset-row0-self-test test-frame-ref test-frame-
 # both grades side by side, each in its own folder
 FUNCTION_RUNS = $(foreach config,$(SIGNOFF_CONFIGS) $(BASE_CONFIGS),function-$(basename $(notdir $(config))))
 .PHONY: $(FUNCTION_RUNS)
-test-function:
+test-function: $(ECO_SRC)/patched
 	$(MAKE) --no-print-directory -k -j 2 $(foreach config,$(SIGNOFF_CONFIGS),function-$(basename $(notdir $(config))))
 
 $(FUNCTION_RUNS): function-%: $(ECO_SRC)/patched

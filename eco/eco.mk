@@ -24,7 +24,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_SOURCES="$(ECO_
 # names above, and builds with the rules of the flow.
 ifneq ($(BUILD_DIR),$(ECO_DIR))
 
-.PHONY: eco-base eco-patch eco-synth eco-layout eco-views eco-checks eco-self-test eco-span
+.PHONY: eco-base eco-patch eco-synth eco-layout eco-views
 
 # the rebuilt base, against the release's hash
 eco-base: $(FINAL_DEF)
@@ -44,6 +44,10 @@ $(ECO_SRC)/patched: $(ECO_STAMPS)/patch.sum
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	patch -p1 -d $(ECO_SRC) --forward --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH)
 	@touch $@
+
+# every file of the patched copy comes with it
+$(ECO_SRC)/%: $(ECO_SRC)/patched
+	@test -f $@
 
 # synthesis of the patched RTL with the flow's settings
 eco-synth: $(ECO_SYNTH_NETLIST)
@@ -93,14 +97,12 @@ $(ECO_FINAL_DB): $(ECO_STAMPS)/layout.sum
 $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_DB)
 	@test -f $@
 
-# the hand-off views, simulations and project checks, by the same make on the ECO's database
+# The hand-off views, simulations and project checks, by the same make on the ECO's database. They share
+# built files, so one make builds them all.
 ECO_VIEWS = gds handoff bist-description
 ECO_CHECKS = check-routed sim sim-self-test equiv-layout equiv-self-test
 eco-views: $(ECO_FINAL_DB) $(ECO_SYNTH_NETLIST)
-	@$(ECO_MAKE) $(ECO_VIEWS)
-
-eco-checks: $(ECO_FINAL_DB) $(ECO_SYNTH_NETLIST)
-	@$(ECO_MAKE) -j 4 $(ECO_CHECKS)
+	@$(ECO_MAKE) -j 4 $(ECO_VIEWS) $(ECO_CHECKS)
 
 # the RTL benches of the fix, and both benches on the ECO's netlist
 eco-benches: test-frame-ref test-frame-ref-frozen
@@ -127,6 +129,6 @@ eco-span: $(ECO_SRC)/patched eco-span-check
 	python3 eco/span.py --measure
 
 .PHONY: eco-inputs eco-benches eco-netlist-benches eco-pictures eco-span eco-span-check
-eco-inputs: eco-views eco-checks eco-benches eco-pictures eco-span
+eco-inputs: eco-views eco-benches eco-pictures eco-span
 
 endif

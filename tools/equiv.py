@@ -100,10 +100,8 @@ def write_job(folder, libraries, hints, budget, paired=False):
     (folder / "job.yaml").write_text("\n".join(lines) + "\n")
 
 
-def prove(netlist, folder, stages, budget):
-    """One proof in FOLDER; returns the verdict line, raises Failure unless equivalent."""
-    if not netlist.is_file():
-        raise Failure(f"netlist {netlist} does not exist")
+def fresh_folder(folder):
+    """The proof's folder by its real path, with an empty input folder and no old report."""
     folder.mkdir(parents=True, exist_ok=True)
     folder = Path(os.path.realpath(folder))
     inputs = folder / "in"
@@ -112,6 +110,14 @@ def prove(netlist, folder, stages, budget):
     inputs.mkdir()
     for stale in ["report.json", "eqcheck.log"]:
         (folder / stale).unlink(missing_ok=True)
+    return folder, inputs
+
+
+def prove(netlist, folder, stages, budget):
+    """One proof in FOLDER; returns the verdict line, raises Failure unless equivalent."""
+    if not netlist.is_file():
+        raise Failure(f"netlist {netlist} does not exist")
+    folder, inputs = fresh_folder(folder)
 
     libraries = setting("SLOW_LIBS")
     sources = [str(Path(source).resolve()) for source in setting("RTL_SOURCES")]
@@ -154,14 +160,7 @@ def failing_points(golden, netlist, folder, budget):
     for path in (golden, netlist):
         if not path.is_file():
             raise Failure(f"netlist {path} does not exist")
-    folder.mkdir(parents=True, exist_ok=True)
-    folder = Path(os.path.realpath(folder))
-    inputs = folder / "in"
-    if inputs.exists():
-        shutil.rmtree(inputs)
-    inputs.mkdir()
-    for stale in ["report.json", "eqcheck.log"]:
-        (folder / stale).unlink(missing_ok=True)
+    folder, inputs = fresh_folder(folder)
     (inputs / "golden.v").write_text(without_scan_output(golden.read_text()))
     (inputs / "net.v").write_text(without_lockups(without_scan_output(netlist.read_text())))
     write_job(folder, setting("SLOW_LIBS"), False, budget, paired=True)

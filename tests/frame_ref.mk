@@ -1,12 +1,14 @@
 # Wide and close frame_ref pulses on a bench of its own: the patched RTL, the released RTL and the netlists
 
+# The netlist runs go through a make of their own that names this file, which the Makefile may have read
+# already, so it is read once.
 ifndef FRAME_REF_MAKEFILE
 FRAME_REF_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
 # The bench and its cases come with the ECO's patch, so they live in the patched copy, which the ECO's own
 # make include defines and makes.
 ECO_SRC ?= build/eco/src
-ECO_RTL_SOURCES ?= $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
+ECO_RTL_SOURCES ?= $(addprefix $(ECO_SRC)/,$(TEST_RTL))
 FRAME_REF_PATCHED ?= $(ECO_SRC)/patched
 
 FRAME_REF_BENCH = $(ECO_SRC)/tests/bench/frame_ref_tb.sv

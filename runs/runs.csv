@@ -35,3 +35,6 @@ signoff-5,2026-12-27,39a8c13,sign-off,76763,25093,14.8,86.6,0,9.4,0,0,sftd (1.35
 signoff-5,2026-12-27,39a8c13,sign-off,76763,25093,14.8,12.6,0,9.4,0,0,sftd_1500 (1.5 GHz): the same run and build; SIGNOFF PASS 29 checks; peak 135.49 mW (goal 156.5); drop 1.35% VDD and 2.09% VSS
 release-6,2026-12-27,17fa58c,sign-off,76763,25093,14.8,86.6,0,9.4,0,0,sftd (1.35 GHz): make signoff with --release from a fresh clone (stages built at 75fc5db; the same build inputs); SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to signoff-5; DEF and hand-off views byte for byte signoff-5's
 release-6,2026-12-27,17fa58c,sign-off,76763,25093,14.8,12.6,0,9.4,0,0,sftd_1500 (1.5 GHz): the same run and build; SIGNOFF PASS 30 checks; record 21 of 21; every figure equal to signoff-5
+eco-1,2026-12-27,b649eb0,functional ECO,86561,25093,14.8,12.6,0,9.4,0,0,"frame reference fix on release 1.2's rebuilt database (DEF sha256 617c3530...); not metal-only: 2 cells added beside sweep_pending, 6 nets rerouted, 0 router violations; flow's reading at SS func_1500 and FF"
+signoff-6,2026-12-27,4cced28,sign-off,76106,25093,14.8,86.6,0,9.4,0,0,"sftd_eco (1.35 GHz): make signoff with --record from a fresh clone, 123 min; SIGNOFF PASS 30 checks; frozen kept with 2 cells added and 6 nets rerouted; peak 127.17 mW; drop 1.25% VDD and 1.93% VSS; cells: the patched synthesis"
+signoff-6,2026-12-27,4cced28,sign-off,76106,25093,14.8,12.6,0,9.4,0,0,"sftd_1500_eco (1.5 GHz): the same run and build; SIGNOFF PASS 30 checks; peak 135.49 mW; drop 1.35% VDD and 2.09% VSS"

@@ -117,4 +117,4 @@ outcome is kept with 6 cycles to spare.
 Not checked here
 ----------------
 
-- The CI time of the new test command is not measured in this record.
+- The CI time of the new test command is recorded in run ci-1 (`runs/2026-12-27-ci.rst`).

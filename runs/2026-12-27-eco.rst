@@ -114,7 +114,7 @@ bench that starts a lookup 0 to 4 cycles after the pin gave 795 to 799. The clos
 ``apb_coef``'s, 801 cycles apart, and since a second pulse is absorbed only up to 795 cycles after the first, its
 outcome is kept with 6 cycles to spare.
 
-Not checked here
-----------------
+Recorded elsewhere
+------------------
 
-- The CI time of the new test command is recorded in run ci-1 (`runs/2026-12-27-ci.rst`).
+- The CI time of the new test command is recorded in run ci-1 (``runs/2026-12-27-ci.rst``).

@@ -131,9 +131,8 @@ $(ECO_DB): $(STAMP_DIR)/eco.sum
 	@grep -A3 "^timing after the ECO" $(LAYOUT_DIR)/eco.log
 	@grep "^eco:" $(LAYOUT_DIR)/eco.log
 
-# The routed database that the final views, checks and simulations read: the threshold ECO's, or one that a
-# later stage hands in (the functional ECO in eco/, run by a make of its own with BUILD_DIR set to its folder).
-FINAL_STAGE_DB ?= $(ECO_DB)
+# the routed database that the final views, checks and simulations read
+FINAL_STAGE_DB = $(ECO_DB)
 
 # Timing after the clock tree and after routing in every mode, read by the sign-off timer one corner
 # a session: setup at the slow corner, hold at the fast one. Each stage adds its lines to the run table.
@@ -299,48 +298,44 @@ include tools/sim.mk
 include sim/sim.mk
 include flow/handoff.mk
 include tests/tests.mk
-include eco/eco.mk
 include tests/frame_ref.mk
 
 # The test command of every landing: the model's self-test and the RTL proofs, the RTL checks of the
-# sign-off command (bench and mutants) for both speed grades after the ECO, the flow at full size through
-# routing with its floorplan, scan and routed checks, the ECO on that database through incremental routing,
-# the equivalence of both routed netlists to their RTL, and the early sign-off run of both grades on the
-# placed DEF.
-BASE_CONFIGS = signoff/sftd.toml signoff/sftd_1500.toml
-SIGNOFF_CONFIGS = signoff/sftd_eco.toml signoff/sftd_1500_eco.toml
+# sign-off command (bench and mutants) for both speed grades, the project's own benches, the flow at full size
+# through routing with its floorplan, scan and routed checks, the equivalence of the routed netlist to the
+# RTL, and the early sign-off run of both grades on the placed DEF.
+SIGNOFF_CONFIGS = signoff/sftd.toml signoff/sftd_1500.toml
 SIGNOFF_CORES = 8
 SIGNOFF_FUNCTION_CORES = $(SIGNOFF_CORES)
-.PHONY: test test-model test-function test-layout test-early signoff signoff-base
+.PHONY: test test-model test-function test-layout test-early signoff
 
 # The RTL checks of both grades run beside the flow and the RTL benches, four cores each against the
 # flow's eight; the flow's timing runs of two threads each fill the other job slots.
 test: test-model
 	$(MAKE) --no-print-directory -j 4 test-function test-layout test-cases SIGNOFF_FUNCTION_CORES=4
 
-test-layout: flow $(POWER_SOURCES) check-routed equiv-layout eco-base eco-layout
-	$(ECO_MAKE) equiv-layout
+test-layout: flow $(POWER_SOURCES) check-routed equiv-layout
 	$(MAKE) --no-print-directory test-early
 
 test-model:
 	python3 -m pytest -q tests
 
 .PHONY: test-cases
-test-cases: test-reset-row0 test-reset-row0-self-test test-frame-ref test-frame-ref-frozen
+test-cases: test-reset-row0 test-reset-row0-self-test test-frame-ref
 
 # both grades side by side, each in its own folder
-FUNCTION_RUNS = $(foreach config,$(SIGNOFF_CONFIGS) $(BASE_CONFIGS),function-$(basename $(notdir $(config))))
+FUNCTION_RUNS = $(foreach config,$(SIGNOFF_CONFIGS),function-$(basename $(notdir $(config))))
 .PHONY: $(FUNCTION_RUNS)
-test-function: $(ECO_SRC)/patched
-	$(MAKE) --no-print-directory -k -j 2 $(foreach config,$(SIGNOFF_CONFIGS),function-$(basename $(notdir $(config))))
+test-function:
+	$(MAKE) --no-print-directory -k -j 2 $(FUNCTION_RUNS)
 
-$(FUNCTION_RUNS): function-%: $(ECO_SRC)/patched
+$(FUNCTION_RUNS): function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_FUNCTION_CORES) \
 	  --out build/signoff/function_$*
 
 # the early runs of both grades side by side, four cores each
 SIGNOFF_EARLY_CORES = 4
-EARLY_RUNS = $(foreach config,$(BASE_CONFIGS),early-$(basename $(notdir $(config))))
+EARLY_RUNS = $(foreach config,$(SIGNOFF_CONFIGS),early-$(basename $(notdir $(config))))
 .PHONY: $(EARLY_RUNS)
 test-early: $(PLACE_DB)
 	$(MAKE) --no-print-directory -k -j 2 $(EARLY_RUNS)
@@ -348,38 +343,26 @@ test-early: $(PLACE_DB)
 $(EARLY_RUNS): early-%: $(PLACE_DB)
 	signoff run signoff/$*.toml --early $(LAYOUT_DIR)/place.def -j $(SIGNOFF_EARLY_CORES) --out build/signoff/early_$*
 
-# The release's database rebuilt and checked, the ECO on it with its hand-off views, the project's own
-# checks and simulations, then the whole sign-off run of each grade's ECO configuration alone, one after the
-# other, and the checks that read their figures. SIGNOFF_FLAGS = --record renews runs/signoff.csv.
+# The flow with its hand-off views, the project's own checks, benches and simulations, then the whole
+# sign-off run of each grade alone, one after the other, and the checks that read their figures.
+# SIGNOFF_FLAGS = --record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_INPUTS = flow $(POWER_SOURCES) check-routed eco-base eco-inputs
-.PHONY: signoff-inputs signoff-base-inputs
-# Runs the whole sign-off of configurations $(1), then the target checks of each by the make $(2).
-define signoff_runs
-	@status=0; for config in $(1); do echo "signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
-	  signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
-	for config in $(1); do name=$$(basename $$config .toml); \
-	  $(2) check-targets BENCH_REPORT=build/signoff/$$name/report.json || status=1; done; \
-	exit $$status
-endef
-
-# The ECO's netlist simulations of the frame reference bench with the layout's delays take four cores for
-# over an hour, so they run beside the sign-off runs, which take eight.
-.PHONY: signoff-runs
-signoff:
-	$(MAKE) --no-print-directory -j 4 signoff-inputs
-	$(MAKE) --no-print-directory -j 2 signoff-runs eco-netlist-benches
-
-signoff-runs:
-	$(call signoff_runs,$(SIGNOFF_CONFIGS),$(ECO_MAKE))
-
+SIGNOFF_INPUTS = flow $(POWER_SOURCES) check-routed handoff bist-description sim sim-self-test equiv-layout \
+  equiv-self-test test-cases
+.PHONY: signoff-inputs signoff-runs netlist-benches
 signoff-inputs: $(SIGNOFF_INPUTS)
 
-# the frozen design of release 1.2 alone, judged by its own configurations
-BASE_INPUTS = flow $(POWER_SOURCES) check-routed handoff bist-description sim sim-self-test equiv-layout \
-  equiv-self-test
-signoff-base:
-	$(MAKE) --no-print-directory -j 4 signoff-base-inputs
-	$(call signoff_runs,$(BASE_CONFIGS),$(MAKE) --no-print-directory)
+# The netlist simulations of the benches with the layout's delays take four cores for over an hour, so they
+# run beside the sign-off runs, which take eight.
+signoff:
+	$(MAKE) --no-print-directory -j 4 signoff-inputs
+	$(MAKE) --no-print-directory -j 2 signoff-runs netlist-benches
 
-signoff-base-inputs: $(BASE_INPUTS)
+signoff-runs:
+	@status=0; for config in $(SIGNOFF_CONFIGS); do echo "signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"; \
+	  signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do name=$$(basename $$config .toml); \
+	  $(MAKE) --no-print-directory check-targets BENCH_REPORT=build/signoff/$$name/report.json || status=1; done; \
+	exit $$status
+
+netlist-benches: test-reset-row0-netlist test-frame-ref-netlist

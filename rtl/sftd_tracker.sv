@@ -307,9 +307,6 @@ module sftd_tracker
           if (sweep_pending) begin
             state <= ST_SWEEP;
             period <= period + 4'd1;
-            if (!ref_pulse) begin
-              sweep_pending <= 1'b0;
-            end
           end else if (tbl_req) begin
             state <= ST_TABLE_ACCESS;
           end else if (meas_valid && meas_ready) begin
@@ -321,8 +318,10 @@ module sftd_tracker
           if (sweep_read) begin
             row_count <= row_count + 9'd1;
           end
+          // pulses that came while this sweep waited or ran belong to its period
           if (!rows_left && !sweep_read_valid && !sweep_write_valid) begin
             state <= ST_IDLE;
+            sweep_pending <= 1'b0;
           end
         end
 

@@ -3,7 +3,7 @@
 include = ["signoff/sftd.limits.toml", "signoff/sftd_common.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# the frozen design of release 1.2
+# the flow's layout
 [files]
 synth = "build/sftd/synth/sftd.v"
 def = "build/sftd/final/sftd.def"
@@ -29,3 +29,18 @@ sdc = ["constraints/mbist.sdc"]
 [[goal]]
 figure = "power_mw"
 max = 144.2
+
+# wide and close frame_ref pulses (the locked bench plays one-cycle pulses alone)
+[[extra_bench]]
+top = "frame_ref_tb"
+files = ["tests/bench/frame_ref_tb.sv"]
+inc = ["tests/bench"]
+plusargs = [
+  "+case=tests/cases/frame_ref +pattern=single",
+  "+case=tests/cases/frame_ref +pattern=wide2",
+  "+case=tests/cases/frame_ref +pattern=wide3",
+  "+case=tests/cases/frame_ref +pattern=close",
+  "+case=tests/cases/frame_ref +pattern=sweep100",
+  "+case=tests/cases/frame_ref +pattern=sweep400",
+  "+case=tests/cases/frame_ref +pattern=after",
+]

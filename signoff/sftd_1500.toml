@@ -4,7 +4,7 @@ include = ["signoff/sftd_1500.limits.toml", "signoff/sftd_common.toml", "signoff
 name = "sftd_1500"
 design = "design_1500.json"
 
-# the frozen design of release 1.2
+# the flow's layout
 [files]
 synth = "build/sftd/synth/sftd.v"
 def = "build/sftd/final/sftd.def"
@@ -30,3 +30,18 @@ sdc = ["constraints/mbist_1500.sdc"]
 [[goal]]
 figure = "power_mw"
 max = 156.5
+
+# wide and close frame_ref pulses (the locked bench plays one-cycle pulses alone)
+[[extra_bench]]
+top = "frame_ref_tb"
+files = ["tests/bench/frame_ref_tb.sv"]
+inc = ["tests/bench"]
+plusargs = [
+  "+case=tests/cases/1500/frame_ref +pattern=single",
+  "+case=tests/cases/1500/frame_ref +pattern=wide2",
+  "+case=tests/cases/1500/frame_ref +pattern=wide3",
+  "+case=tests/cases/1500/frame_ref +pattern=close",
+  "+case=tests/cases/1500/frame_ref +pattern=sweep100",
+  "+case=tests/cases/1500/frame_ref +pattern=sweep400",
+  "+case=tests/cases/1500/frame_ref +pattern=after",
+]

@@ -302,7 +302,7 @@ def planted_cell(case, peak):
     return min(cells, key=lambda c: min(abs(s - peak.n) for s in pss_starts(c, case.frame_len, case.instants)))
 
 
-def check_against_plan(case, result, refs, gaps):
+def check_against_plan(case, result, gaps):
     """Every peak identified as its planted cell, at its planted timing within 3/4 sample."""
     modulus = 16 * case.frame_len
     found = {}
@@ -331,7 +331,7 @@ def check_against_plan(case, result, refs, gaps):
                 raise SystemExit(f"{case.name}: SSB of cell {cell.pci} identified as {identified}")
 
         ref_index = max(i for i, c in enumerate(result.ref_cycles) if c <= candidate.window[0])
-        ref_instant, ref_phase = refs[ref_index]
+        ref_instant, ref_phase = result.ref_stamps[ref_index]
         ref_time = ref_instant + ref_phase / gaps[ref_instant]
         planted_offset = 16 * ((cell.start - ref_time) % case.frame_len)
         if cell.swap_sss:
@@ -392,7 +392,7 @@ def build(case, out_dir, verbose=True):
     planned = expected_occurrences(case, refs)
     if len(result.peaks) != planned:
         raise SystemExit(f"{case.name}: {len(result.peaks)} peaks for {planned} planted PSS")
-    errors = check_against_plan(case, result, refs, gaps)
+    errors = check_against_plan(case, result, gaps)
     if case.first_report is not None:
         check_first_report(case, result)
     entries = [(r.mask, r.word) for r in result.reports]
@@ -414,6 +414,98 @@ def build(case, out_dir, verbose=True):
             low, high = entry.candidate.window
             print(f"  {describe_report(entry.word, entry.mask)}  (cycles {low}..{high})")
     return result
+
+
+# frame_ref patterns: the pulses as (cycles after the first, width), the periods that they start, and where the
+# last high cycle falls. Every pattern but one ends in the first cycle of ref_frac 8 after the strobe of
+# FRAME_REF_INSTANT, so a stamp at any earlier cycle moves the offset. The three-cycle pulse ends on the next
+# strobe instead, which it shares.
+FRAME_REF_INSTANT = 4
+FRAME_REF_PATTERNS = {
+    "single": (((0, 1),), 1, "step"),
+    "wide2": (((0, 2),), 1, "step"),
+    "wide3": (((0, 3),), 1, "strobe"),
+    "close": (((0, 1), (6, 1)), 1, "step"),
+    "sweep100": (((0, 1), (100, 1)), 1, "step"),
+    "sweep400": (((0, 1), (400, 1)), 1, "step"),
+    "after": (((0, 1), (1024, 1)), 2, "step"),
+}
+
+
+def frame_ref_case(grade):
+    """One LTE cell on real-time strobes at the grade's clock, as early as its SSS allows, so that its one
+    measurement lands in the period that the frame_ref pattern leaves."""
+    clock_mhz = int(grade)
+    frame = 2400
+    return Case(
+        "frame_ref", seed=20, instants=680, frame_len=frame, first_ref=FRAME_REF_INSTANT, ref_phase=0,
+        gaps="workload", clock_mhz=clock_mhz, phase_scale=round(Fraction(1 << 20) / real_time_gap(clock_mhz)),
+        cells=[lte_cell(frame, 0, "fdd", 3 * 29 + 1, 290.4375, 0, 70, 0.5)])
+
+
+def frame_ref_pulses(pattern, gaps, phase_scale):
+    """(instant, phase, width) of each pulse of a pattern."""
+    pulses, _, end = FRAME_REF_PATTERNS[pattern]
+    cycles = np.concatenate([[0], np.cumsum(gaps)])
+    if end == "strobe":
+        last = int(cycles[FRAME_REF_INSTANT + 1])
+    else:
+        first_phase_of_8 = -(-(8 << 16) // phase_scale)
+        last = int(cycles[FRAME_REF_INSTANT]) + first_phase_of_8
+    first = last - max(after + width - 1 for after, width in pulses)
+    placed = []
+    for after, width in pulses:
+        start = first + after
+        instant = int(np.searchsorted(cycles, start, side="right")) - 1
+        placed.append((instant, start - int(cycles[instant]), width))
+    return placed
+
+
+def build_frame_ref(grade, out_dir, verbose=True):
+    """The frame_ref bench's stimulus, and each pattern's pulses and report."""
+    case = frame_ref_case(grade)
+    rng = np.random.default_rng(case.seed)
+    samples = synthesize(case, rng)
+    gaps = make_gaps(case, rng)
+    threshold, weakest, other, margin = pick_threshold(case, samples)
+    if margin < 1.5:
+        raise SystemExit(f"{case.name}: weakest PSS peak {weakest} is too close to {other}")
+
+    case_dir = out_dir / case.name
+    case_dir.mkdir(parents=True, exist_ok=True)
+    casefiles.write_setup(case_dir / "setup.hex", setup_writes(case, threshold))
+    casefiles.write_stim(case_dir / "stim.hex", samples)
+    casefiles.write_gaps(case_dir / "gaps.hex", gaps)
+    writes = casefiles.read_setup(case_dir / "setup.hex")
+    samples = casefiles.read_stim(case_dir / "stim.hex")
+    gaps = casefiles.read_gaps(case_dir / "gaps.hex")
+    if verbose:
+        print(f"{case.name}: {case.instants} instants, {sum(gaps)} cycles, threshold {threshold:#x} "
+              f"(peak {weakest}, other {other})")
+
+    for pattern, (_, periods, _) in FRAME_REF_PATTERNS.items():
+        pulses = frame_ref_pulses(pattern, gaps, case.phase_scale)
+        pattern_dir = case_dir / pattern
+        pattern_dir.mkdir(exist_ok=True)
+        casefiles.write_pulses(pattern_dir / "pulses.hex", pulses)
+        pulses = casefiles.read_pulses(pattern_dir / "pulses.hex")
+
+        result = run(writes, samples, gaps, pulses)
+        if len(result.period_cycles) != periods:
+            raise SystemExit(f"{case.name}/{pattern}: {len(result.period_cycles)} periods, planned {periods}")
+        if len(result.reports) != 1:
+            raise SystemExit(f"{case.name}/{pattern}: {len(result.reports)} reports, planned 1")
+        check_against_plan(case, result, gaps)
+        report = result.reports[0]
+        for name in ("row", "period", "votes", "quality"):
+            bits = field_mask(name)
+            if report.mask & bits != bits:
+                raise SystemExit(f"{case.name}/{pattern}: the {name} of the report depends on the schedule")
+        casefiles.write_expect(pattern_dir / "expect.hex", [(report.mask, report.word)])
+        if verbose:
+            low, high = report.candidate.window
+            print(f"  {pattern}: pulses {pulses}, stamped at {result.ref_stamps[-1]}, "
+                  f"{describe_report(report.word, report.mask)}  (cycles {low}..{high})")
 
 
 def copy_case(source, target, out_dir):
@@ -635,6 +727,8 @@ def main():
     if not args.cases or "reset_core" in args.cases:
         for name in ("reset_apb", "reset_all"):
             copy_case("reset_core", name, out)
+    if not args.cases or "frame_ref" in args.cases:
+        build_frame_ref(args.grade, out)
 
 
 if __name__ == "__main__":

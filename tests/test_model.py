@@ -15,7 +15,8 @@ import gen_cases  # noqa: E402
 from sftd_model import casefiles, sequences  # noqa: E402
 from sftd_model import datapath as dp  # noqa: E402
 from sftd_model.fft import fft256  # noqa: E402
-from sftd_model.run import ModelError, run  # noqa: E402
+from sftd_model.run import MAX_SPAN, MIN_SPAN, ModelError, run  # noqa: E402
+from sftd_model.run import frame_ref_cycles, period_starts  # noqa: E402
 
 CASES = sorted(p for p in (TESTS / "cases").iterdir() if (p / "expect.hex").exists())
 
@@ -115,3 +116,50 @@ def test_case_files_match_model(case_dir):
     result = run(casefiles.read_setup(case_dir / "setup.hex"), casefiles.read_stim(case_dir / "stim.hex"),
                  casefiles.read_gaps(case_dir / "gaps.hex"), casefiles.read_refs(case_dir / "refs.hex"))
     assert [(r.mask, r.word) for r in result.reports] == casefiles.read_expect(case_dir / "expect.hex")
+
+
+# frame_ref pulses that meet a period sweep
+def test_pulse_within_a_sweep_is_absorbed():
+    assert period_starts([1000, 1001, 1006, 1100, 1000 + MIN_SPAN - 1]) == [1000]
+
+
+def test_pulse_after_the_longest_sweep_starts_a_period():
+    pulses = [1000, 1000 + MAX_SPAN, 2000 + MAX_SPAN + 24]
+    assert period_starts(pulses) == pulses
+
+
+@pytest.mark.parametrize("spacing", [MIN_SPAN, MAX_SPAN - 1])
+def test_pulse_between_the_spans_depends_on_the_schedule(spacing):
+    with pytest.raises(ModelError, match="depends on the schedule"):
+        period_starts([1000, 1000 + spacing])
+
+
+def test_absorbed_pulse_does_not_extend_the_sweep():
+    with pytest.raises(ModelError, match="600 cycles after the period start at 0"):
+        period_starts([0, 400, 600])
+
+
+def test_wide_pulse_is_stamped_at_every_cycle():
+    cycles = np.arange(10) * 351
+    assert frame_ref_cycles([(2, 349, 3), (4, 10)], cycles) == [(1051, 2, 349), (1052, 2, 350), (1053, 3, 0),
+                                                                 (1414, 4, 10)]
+
+
+def test_pulse_between_the_spans_stops_the_run():
+    case_dir = TESTS / "cases" / "frame_ref"
+    gaps = casefiles.read_gaps(case_dir / "gaps.hex")
+    with pytest.raises(ModelError, match="600 cycles after the period start"):
+        run(casefiles.read_setup(case_dir / "setup.hex"), casefiles.read_stim(case_dir / "stim.hex"), gaps,
+            [(4, 0), (4 + 600 // gaps[4], 600 % gaps[4])])
+
+
+FRAME_REF_PATTERNS = sorted(p.parent for p in (TESTS / "cases").glob("**/frame_ref/*/expect.hex"))
+
+
+@pytest.mark.parametrize("pattern_dir", FRAME_REF_PATTERNS,
+                         ids=[str(p.relative_to(TESTS / "cases")) for p in FRAME_REF_PATTERNS])
+def test_frame_ref_patterns_match_model(pattern_dir):
+    case_dir = pattern_dir.parent
+    result = run(casefiles.read_setup(case_dir / "setup.hex"), casefiles.read_stim(case_dir / "stim.hex"),
+                 casefiles.read_gaps(case_dir / "gaps.hex"), casefiles.read_pulses(pattern_dir / "pulses.hex"))
+    assert [(r.mask, r.word) for r in result.reports] == casefiles.read_expect(pattern_dir / "expect.hex")

@@ -32,6 +32,13 @@ MAX_COMBINATIONS = 4096
 PEAK_FIFO_DEPTH = 8
 MIN_GAP = 200
 
+# A frame_ref pulse that reaches the tracker before the sweep of the last period start has ended joins that
+# period. These are the closest spacing that can start a period and the closest that always does, in cycles.
+# An idle tracker sees a pulse 4 cycles after the pin, launches 1 cycle later and sweeps for 513 cycles.
+MIN_SPAN = 515
+# A 256-row lookup that misses, then allocates, writes and votes, can hold the launch back 281 cycles more.
+MAX_SPAN = 796
+
 # the result, measurement and report carry 10 bits of PCI (NR PCIs reach 1007)
 PCI_MASK = 0x3FF
 
@@ -86,6 +93,8 @@ class RunResult:
     reports: list
     strobe_cycles: np.ndarray
     ref_cycles: list
+    ref_stamps: list
+    period_cycles: list
     last_activity: int
 
 
@@ -216,6 +225,42 @@ def latest_ref(ref_cycles, time):
     return index
 
 
+def frame_ref_cycles(refs, cycles):
+    """Every cycle in which frame_ref is high, as (cycle, instant, phase) of its stamp.
+
+    A pulse is (instant, phase) or (instant, phase, width), its first cycle given after the strobe of that
+    instant. Ingest stamps every high cycle with the last strobe at or before it, so a wide pulse ends up
+    stamped at its last cycle, after the next strobe if it runs past one.
+    """
+    high = set()
+    for instant, phase, *width in refs:
+        width = width[0] if width else 1
+        if width < 1:
+            raise ModelError(f"frame_ref pulse at instant {instant} has width {width}")
+        start = int(cycles[instant]) + phase
+        high.update(range(start, start + width))
+    stamps = []
+    for cycle in sorted(high):
+        instant = int(np.searchsorted(cycles, cycle, side="right")) - 1
+        stamps.append((cycle, instant, cycle - int(cycles[instant])))
+    return stamps
+
+
+def period_starts(high_cycles):
+    """The high frame_ref cycles that start a period. A high cycle less than MIN_SPAN after the last period
+    start is absorbed into that period, and one at MAX_SPAN or more starts the next. In between it depends on
+    how busy the tracker was when the earlier pulse came."""
+    starts = []
+    for cycle in high_cycles:
+        if starts and cycle - starts[-1] < MIN_SPAN:
+            continue
+        if starts and cycle - starts[-1] < MAX_SPAN:
+            raise ModelError(f"frame_ref at cycle {cycle}, {cycle - starts[-1]} cycles after the period start "
+                             f"at {starts[-1]}, depends on the schedule")
+        starts.append(cycle)
+    return starts
+
+
 def run(setup_writes, samples, gaps, refs):
     config = apply_setup(setup_writes)
     samples = np.asarray(samples, dtype=np.int64)
@@ -224,7 +269,7 @@ def run(setup_writes, samples, gaps, refs):
         raise ModelError("gaps and stimulus differ in length")
     if min(gaps[:-1], default=MIN_GAP) < MIN_GAP:
         raise ModelError(f"strobes closer than {MIN_GAP} cycles can overrun the window write")
-    if any(phase >= gaps[instant] for instant, phase in refs):
+    if any(phase >= gaps[instant] for instant, phase, *_ in refs):
         raise ModelError("a frame_ref phase is not below the gap after its strobe")
     if len(config.coefficient_ram) < 48:
         raise ModelError("setup loads fewer than 48 coefficient words")
@@ -233,10 +278,12 @@ def run(setup_writes, samples, gaps, refs):
     x8 = [(dp.scale(samples[:, k, 0], config.shift[k]), dp.scale(samples[:, k, 1], config.shift[k]))
           for k in range(dp.NUM_STREAMS)]
 
-    refs = sorted(refs)
-    ref_cycles = [int(cycles[r]) + phase for r, phase in refs]
-    ref_values = [dp.ref16(r, phase, config.phase_scale) for r, phase in refs]
-    first_ref = refs[0][0] if refs else None
+    stamps = frame_ref_cycles(refs, cycles)
+    ref_cycles = [cycle for cycle, _, _ in stamps]
+    ref_stamps = [(instant, phase) for _, instant, phase in stamps]
+    ref_values = [dp.ref16(instant, phase, config.phase_scale) for instant, phase in ref_stamps]
+    period_cycles = period_starts(ref_cycles)
+    first_ref = ref_stamps[0][0] if stamps else None
 
     peaks = find_peaks(x8, config, instants, first_ref)
     candidates = make_candidates(peaks, config, cycles)
@@ -286,19 +333,20 @@ def run(setup_writes, samples, gaps, refs):
                                             candidate.result["pci"] & PCI_MASK, candidate.result["ssb"],
                                             offsets.pop(), candidate.mag9)
 
-    reports = track(config, served, ref_cycles) if config.track_en else []
+    reports = track(config, served, period_cycles) if config.track_en else []
     last_activity = max([c.outcome["slow"][1] + TRACKER_LATENCY for c in served], default=0)
-    return RunResult(config, peaks, candidates, reports, cycles, ref_cycles, last_activity)
+    return RunResult(config, peaks, candidates, reports, cycles, ref_cycles, ref_stamps, period_cycles,
+                     last_activity)
 
 
-def track(config, served, ref_cycles):
+def track(config, served, period_cycles):
     """Runs the tracker for every admissible assignment of measurements to periods."""
     order = sorted(served, key=lambda c: (c.window[0], c.arrival))
     options = []
     for candidate in order:
         low, high = candidate.window
-        first = latest_ref(ref_cycles, low - PERIOD_GUARD) + 1
-        last = latest_ref(ref_cycles, high + PERIOD_GUARD) + 1
+        first = latest_ref(period_cycles, low - PERIOD_GUARD) + 1
+        last = latest_ref(period_cycles, high + PERIOD_GUARD) + 1
         options.append(range(first, last + 1))
 
     combinations = 1
@@ -311,7 +359,7 @@ def track(config, served, ref_cycles):
     for periods in product(*options):
         if not monotonic_per_cell(order, periods):
             continue
-        outcomes.append(run_tracker(config, order, periods, len(ref_cycles)))
+        outcomes.append(run_tracker(config, order, periods, len(period_cycles)))
 
     # a row is known unless the cell was allocated while another allocation may have run first
     allocations = [i for i, c in enumerate(order) if any(outcome[i][1] for outcome in outcomes)]

@@ -36,9 +36,12 @@ module sftd_corr #(
 );
 
   localparam int GROUPS = LANES / 8;
-  // Group g serves stream (g + GROUPS * (i mod STRIDE)) mod 4 at instant i, so with three
-  // groups stream 3 is never searched.
+  // With fewer than four groups the streams are visited in turn, 1,024 instants at a time, so that a
+  // visit searches its streams at every position: group g serves stream
+  // (g + GROUPS * (floor(i / 1024) mod STRIDE)) mod 4 in the sweep of instant i. With three groups
+  // stream 3 is never searched.
   localparam int STRIDE = 4 / GROUPS;
+  localparam int VISIT_BITS = 10;
   localparam int BEATS = 192;
   localparam logic [1:0] SLOT_MASK = 2'(STRIDE - 1);
 
@@ -71,7 +74,7 @@ module sftd_corr #(
   assign beat = start ? 8'd0 : beat_count;
   assign beat_valid = start | busy;
   assign corr_busy = sweep_start | busy;
-  assign start_slot = sweep_index[1:0] & SLOT_MASK;
+  assign start_slot = sweep_index[VISIT_BITS +: 2] & SLOT_MASK;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -99,20 +102,10 @@ module sftd_corr #(
     end
   end
 
-  // With fewer than four groups the magnitudes two sweeps back of a stream come from windows
-  // that may start before the first instant written after reset, so peaks wait a little longer.
+  // The first two sweeps of a visit find the magnitudes of an earlier visit in the peak detector's
+  // history, so they issue no peak.
   if (STRIDE > 1) begin : g_history_ready
-    logic history_seen;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        history_seen <= 1'b0;
-      end else if (start && sweep_index >= 16'(255 + 2 * STRIDE)) begin
-        history_seen <= 1'b1;
-      end
-    end
-
-    assign history_ready = history_seen | (sweep_index >= 16'(255 + 2 * STRIDE));
+    assign history_ready = (sweep_index[VISIT_BITS-1:0] >= 10'd2);
   end else begin : g_history_ready_full
     assign history_ready = 1'b1;
   end

@@ -1,7 +1,8 @@
 // Peak detector: compares each new magnitude with the two before it on the same stream and PSS.
 // The groups finish a PSS in the same cycle, so their magnitudes are taken one group per cycle.
 // The two previous magnitudes of every stream and PSS sit in a ring that advances once per
-// magnitude, because every sweep visits them in the same order (PSS, then group).
+// magnitude, because every sweep visits them in the same order (PSS, then group). With fewer than
+// four groups each visit of the streams has a ring of its own.
 module sftd_peak #(
   parameter int GROUPS = 4,
   parameter int STRIDE = 1
@@ -116,11 +117,11 @@ module sftd_peak #(
     end
   end
 
-  // the centre magnitude was computed STRIDE instants before this sweep
+  // the centre magnitude is the previous sweep's
   always_ff @(posedge clk) begin
     event_stream <= check_stream;
     event_pss <= result_pss;
-    event_index <= result_index - 16'(255 + STRIDE);
+    event_index <= result_index - 16'd256;
     event_m0 <= check_m0;
     event_m1 <= check_m1;
     event_m2 <= check_m2;

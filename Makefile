@@ -299,6 +299,8 @@ include sim/sim.mk
 include flow/handoff.mk
 include tests/tests.mk
 include tests/frame_ref.mk
+include tests/lanes.mk
+include tests/bist_status.mk
 
 # The test command of every landing: the model's self-test and the RTL proofs, the RTL checks of the
 # sign-off command (bench and mutants) for both speed grades, the project's own benches, the flow at full size
@@ -321,7 +323,8 @@ test-model:
 	python3 -m pytest -q tests
 
 .PHONY: test-cases
-test-cases: test-reset-row0 test-reset-row0-self-test test-frame-ref
+test-cases: test-reset-row0 test-reset-row0-self-test test-frame-ref test-lanes test-lanes-self-test \
+  test-bist-status test-bist-status-self-test test-tap-release test-tap-release-self-test
 
 # both grades side by side, each in its own folder
 FUNCTION_RUNS = $(foreach config,$(SIGNOFF_CONFIGS),function-$(basename $(notdir $(config))))

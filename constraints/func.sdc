@@ -63,10 +63,12 @@ set_false_path -hold -to [get_ports {scan_out[*]}] ;# nothing samples scan_out o
 set_max_delay $core_period_ps -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}] ;# no removal check at the synchronizers
 
-# trst_n clears the TAP asynchronously and may come while tck is stopped. It is bounded by
-# half the TCK period.
+# trst_n clears the TAP asynchronously and may come and go while tck is stopped, so its release is not
+# timed against tck. From Test-Logic-Reset the first tck edge after the release can change only state
+# bit 0 and jtag_tdo, with jtag_tdo_en at 0, so a flop still held and one that took its next value both
+# leave a legal state. The assertion is bounded by half the TCK period.
 set_max_delay 20000 -ignore_clock_latency -from [get_ports trst_n]
-set_false_path -hold -from [get_ports trst_n] ;# no removal check either
+set_false_path -hold -from [get_ports trst_n] ;# no removal check, as above
 
 # clk and APB: register and coefficient handshakes. Toggles pass two-flop synchronizers and the
 # words they qualify are held until the acknowledge, so one core period bounds the skew.
@@ -76,7 +78,8 @@ set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks pclk] -to 
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk] ;# asynchronous clocks have no hold relation
 
 # clk and TAP: BIST start and select into the core, done and fail back, all through
-# synchronizers.
+# synchronizers. One core period bounds the skew between the status bits, far below a tck period, so
+# at most one tck sample mixes two runs, and the TAP shows done only when two samples in a row hold it.
 set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk] ;# asynchronous clocks have no hold relation
 set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

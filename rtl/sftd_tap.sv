@@ -80,6 +80,27 @@ module sftd_tap
     .q   ({fail_sync, done_sync})
   );
 
+  // The status bits change in one clk cycle but can resolve in neighbouring tck cycles. Done is shown
+  // only when two samples in a row hold it, with the fail bits of either sample, so that a capture
+  // never shows done with the fail bits of another run.
+  logic                  done_last;
+  logic [NUM_MACROS-1:0] fail_last;
+  logic                  done_seen;
+  logic [NUM_MACROS-1:0] fail_seen;
+
+  always_ff @(posedge tck) begin
+    if (state == TEST_LOGIC_RESET) begin
+      done_last <= 1'b0;
+      fail_last <= '0;
+    end else begin
+      done_last <= done_sync;
+      fail_last <= fail_sync;
+    end
+  end
+
+  assign done_seen = done_sync & done_last;
+  assign fail_seen = fail_sync | fail_last;
+
   // shift registers
   logic [3:0]  ir;
   logic [3:0]  ir_shift;
@@ -100,7 +121,7 @@ module sftd_tap
         if (ir == IR_IDCODE) begin
           dr_shift_next = JTAG_IDCODE;
         end else if (ir == IR_MBIST) begin
-          dr_shift_next = {9'd0, fail_sync, |fail_sync, done_sync};
+          dr_shift_next = {9'd0, fail_seen, |fail_seen, done_seen};
         end else begin
           dr_shift_next = '0;
         end

@@ -49,7 +49,7 @@ reason = "in scan capture the tester drives the resets through the synchronizers
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the TAP's state, instruction and mode registers are cleared asynchronously by trst_n, which must act with tck stopped; its release is held to recovery and removal by the constraints"
+reason = "the TAP's state, instruction and mode registers are cleared asynchronously by trst_n, which must act with tck stopped, and its release is not timed against tck in func and mbist: from Test-Logic-Reset the first tck edge after the release can change only state bit 0 and jtag_tdo, with jtag_tdo_en at 0, so a flop still held and one that took its next value both leave a legal state (proved by the project's TAP release check)"
 
 [[crossing]]
 scheme = "static"
@@ -88,7 +88,7 @@ reason = "BIST select level and start toggle from the TAP; the select's synchron
 scheme = "synchroniser"
 from = ["u_mbist.done", "u_mbist.status_fail"]
 gated_by = ["u_tap.state"]
-reason = "BIST status, stable once a run has ended, read by the TAP; its synchronizer is cleared in Test-Logic-Reset"
+reason = "BIST status, stable once a run has ended, read by the TAP; the constraints bound each bit to one core period, so at most one tck sample mixes two runs, and the TAP shows done only when two samples in a row hold it, with the fail bits of both; its synchronizer is cleared in Test-Logic-Reset"
 
 # the drop analysis is fed at the bump sites, as points on each rail's M9 strap under its pad
 [[rebuilt]]

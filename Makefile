@@ -89,7 +89,7 @@ $(CTS_DB): $(STAMP_DIR)/cts.sum
 
 GROUTE_DB = $(LAYOUT_DIR)/global_route.odb
 GROUTE_INPUTS = $(CTS_DB) flow/global_route.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/test_modes.tcl $(wildcard constraints/*.sdc)
-GROUTE_SETTINGS = $(CTS_SETTINGS) FLOOR_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN
+GROUTE_SETTINGS = $(CTS_SETTINGS) FLOOR_SIGNAL_LAYERS ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN
 $(STAMP_DIR)/global_route.sum: $(CTS_DB) FORCE
 	@$(call stamp,$(LAYOUT_DIR)/cts.def $(filter-out $(CTS_DB),$(GROUTE_INPUTS)),$(GROUTE_SETTINGS))
 
@@ -119,8 +119,8 @@ $(ROUTE_SPEF): $(ROUTE_DB) flow/write_spef.tcl
 
 # ECO on the routed database: threshold swaps on the last setup misses, then the final views
 ECO_DB = $(LAYOUT_DIR)/eco.odb
-ECO_INPUTS = $(ROUTE_SPEF) flow/eco.tcl flow/common.tcl $(LAYOUT_HOOKS) flow/test_modes.tcl $(wildcard constraints/*.sdc)
-ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_MOVES ECO_SETUP_MARGIN PLACE_DONT_USE
+ECO_INPUTS = $(ROUTE_SPEF) flow/eco.tcl flow/common.tcl $(LAYOUT_HOOKS) $(wildcard constraints/*.sdc)
+ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_MOVES ECO_SETUP_MARGIN PLACE_DONT_USE CTS_HOLD_CELLS
 $(STAMP_DIR)/eco.sum: $(ROUTE_SPEF) FORCE
 	@$(call stamp,$(LAYOUT_DIR)/route.def $(ECO_INPUTS),$(ECO_SETTINGS))
 

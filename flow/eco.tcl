@@ -1,14 +1,13 @@
 # ECO on the routed database: the last setup misses are mended by threshold swaps alone. A cell and its
 # flavours share footprint, pins and blockages, so no cell moves and no wire changes. The timer reads the
-# routed block's parasitics as the sign-off timer extracts them (layout/route.spef), in every mode that
-# the flow repairs, at both corners.
-set ::flow_corners 1
+# routed block's parasitics as the sign-off timer extracts them (layout/route.spef), at the slow corner
+# alone as sign-off reads setup: with both corners loaded it takes another register as the port budgets'
+# mean clock arrival. The sign-off timer reads hold again on the result (route-timing, check-routed).
 set ::clock_tree_built 1
 source flow/common.tcl
 set_mode func
 load_checkpoint $env(FLOW_OUT_DIR)/route.odb
 set_propagated_clock [all_clocks]
-source flow/test_modes.tcl
 set out $env(FLOW_OUT_DIR)
 read_spef $out/route.spef
 
@@ -28,6 +27,10 @@ foreach inst [$block getInsts] {
 
 eco_report "on the routed block"
 set_dont_use $env(PLACE_DONT_USE)
+
+# Hold repair may have put delay cells on a path that the sign-off timer reads later than the flow did, so
+# they may change flavour too.
+unset_dont_use $env(CTS_HOLD_CELLS)
 repair_timing -setup -sequence $env(ECO_MOVES) -match_cell_footprint -setup_margin $env(ECO_SETUP_MARGIN) \
   -skip_last_gasp
 eco_report "after the ECO"

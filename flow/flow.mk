@@ -108,14 +108,19 @@ HOLD_TEST_MODES = shift capture
 ROUTE_CLOCK_LAYERS = M4-M7
 ROUTE_LAYER_ADJUSTMENT =
 ROUTE_HOLD_MARGIN = 5
+
+# The flow's timer holds both corners, and the register that it picks as the port budgets' mean clock
+# arrival can lie about 10 ps earlier than the one that the sign-off timer picks at the slow corner
+# alone. Setup repair on global routes, and the hold repair after it, keep this much in hand for that.
+ROUTE_SETUP_MARGIN = 12
 ROUTE_TIME_LIMIT = 3600
 ROUTE_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 FINAL_DIR = $(BUILD_DIR)/final
 
 # ECO on the routed database: threshold swaps only, which move no cell and no wire; the margin is the
-# setup slack that it aims for, in ps, on the sign-off timer's extraction
+# setup slack that it aims for, in ps, on the sign-off timer's extraction, the same as on global routes
 ECO_MOVES = vt_swap
-ECO_SETUP_MARGIN = 5
+ECO_SETUP_MARGIN = 12
 
 export DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS SYNTH_NETLIST FLOW_SDC TAP_CELL \
   FLOOR_DIE_WIDTH FLOOR_DIE_HEIGHT FLOOR_UTILIZATION FLOOR_UTILIZATION_GROWTH FLOOR_ASPECT FLOOR_CORE_MARGIN FLOOR_HALO \
@@ -125,5 +130,5 @@ export DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS SYN
   PLACE_TIMING_MODES PLACE_TIMING_GATED PLACE_WNS_TARGET \
   CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_HOLD_CELLS \
   CTS_HOLD_MARGIN HOLD_TEST_MODES \
-  ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_TIME_LIMIT ROUTE_FILL_CELLS FINAL_DIR \
+  ROUTE_CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_TIME_LIMIT ROUTE_FILL_CELLS FINAL_DIR \
   ECO_MOVES ECO_SETUP_MARGIN

@@ -26,8 +26,8 @@ report_worst_slack -min -digits 1
 # repair on global routes; the touched nets are routed again at the end
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $env(ROUTE_HOLD_MARGIN)
+repair_timing -setup -setup_margin $env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $env(ROUTE_HOLD_MARGIN) -setup_margin $env(ROUTE_SETUP_MARGIN)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion_repaired.rpt

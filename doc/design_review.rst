@@ -407,7 +407,9 @@ during a search, a full tracker, held-back reports, the wrap of the frame refere
 and exit and scan values through it, and ran one RTL simulation of the whole block. That gave DR-18. The fix is
 an ECO on the routed database of release 1.2, and a second reviewer read its plan together with the tracker,
 ingest, the interface specification, the flow and the sign-off configurations, which gave DR-19 to DR-23. All
-the fixes are part of release 1.3.
+the fixes are part of release 1.3. Release 1.4 takes the fix into the RTL and lays the block out again from
+synthesis, so the ECO's own targets named below (``make test-frame-ref-frozen``, ``make eco-span``, the ECO
+configurations and the frozen check) run at commit 34b4578 and are no longer part of the build.
 
 .. list-table::
    :header-rows: 1
@@ -498,3 +500,65 @@ the fixes are part of release 1.3.
 The first reviewer also found that the interface specification gave ``bist_sel`` two ``clk`` edges to reach
 the macros, where the synchronizer and the wrapper's ``sel_q`` take three. Only the text was wrong, and it now
 says three.
+
+Release 1.3 follow-up
+=====================
+
+Release 1.3 was checked against the requirements, the interface specification and its own sign-off
+configuration once more, which gave DR-24 to DR-27. Their fixes are part of release 1.4, which is laid out
+from synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - At the end of a BIST run done and the fail bits change in one ``clk`` cycle and crossed into ``tck`` as
+       independent bits. Each path is bounded to one core period with no hold check, so the bits can reach
+       the synchronizer up to about 740 ps apart. A ``tck`` edge between them shows done 1 with a fail bit
+       still 0 for one ``tck`` cycle, and a capture in that cycle reads 0x00000001 for a failing macro. A
+       tester that polls until done records a pass. No zero-delay simulation shows it.
+     - high for a failing memory, though rare
+     - The TAP keeps the previous synchronized sample and shows done only when both samples hold it, with the
+       fail bits as the OR of the two. At most one ``tck`` sample mixes two runs, so at the end of a run the
+       sample after it carries every fail bit, and at a start or a core reset done falls with the first
+       sample that has it low
+     - ``make test-bist-status``: every capture through the pins with each status bit on its own delay, skews
+       up to a quarter of the ``tck`` period either way, the event swept over every ``tck`` cycle of the scan
+       loop. Before the fix 1,232 of 1,207,908 captures showed done with the wrong fail bits, after it none.
+       ``make test-bist-status-self-test`` runs it on a copy without the fix
+   * - DR-25
+     - With 8 or 16 lanes a stream was searched only at every 4/G-th position, so the three magnitudes of a
+       peak lay 4/G positions apart while the interpolation assumes neighbours. A cell one position past a
+       searched one was reported 15/16 sample early in every period, one three past 15/16 late, and an NR
+       cell's SSB 0 between two searched positions was never reported.
+     - medium (the planned 32 lanes are not affected)
+     - With fewer than four groups the streams are visited in turn, 1,024 instants at a time, and each visit
+       searches its streams at every position. The first two sweeps of a visit issue no peak. At 32 lanes
+       the synthesized netlist is unchanged
+     - ``make test-lanes``: one cell on each stream at positions 0 to 3 modulo 4, at 8, 16 and 32 lanes. Before
+       the fix 8 and 16 lanes failed (23/16 and 7/16 sample, a cell never reported), after it every report is
+       within 1/16 sample and every visited cell is reported. ``make test-lanes-self-test``
+   * - DR-26
+     - ``constraints/derate.sdc`` gave the macros twice the derate on their arcs with ``-cell_delay``, which
+       leaves timing checks alone, so the macros' 50 ps setup and hold checks were taken at SS and FF with none
+       of the margin that the integration notes claim.
+     - medium
+     - The macros' checks are derated with ``-cell_check``, 1.10 for setup and for hold. The flow closes the
+       faster grade with it: setup repair on global routes and the hold repair after it keep 12 ps in hand,
+       and the routed ECO reads the slow corner alone, as sign-off reads setup
+     - the slack check of both grades in the sign-off runs of release 1.4
+   * - DR-27
+     - The written reason of the ``trst_n`` exception said that its release is held to recovery and removal,
+       but func and mbist bound it with a maximum delay and no hold check, and give it no input delay on
+       ``tck``.
+     - low
+     - The reason now gives the property that makes an untimed release safe: from Test-Logic-Reset the first
+       ``tck`` edge after the release can change only state bit 0 and ``jtag_tdo``, with ``jtag_tdo_en`` at 0
+     - ``make test-tap-release``, a proof of that property on ``sftd_tap`` for any inputs, and
+       ``make test-tap-release-self-test``

@@ -180,6 +180,11 @@ and ``VOTE`` if they differ from their reset values, wait for ``STATUS.ready``, 
 ``CTRL.track_en``. A core reset keeps the coefficient memory, so a reset alone needs no reload, but it clears
 every other register.
 
+Assert ``trst_n`` at power-up, or tie it to the chip's power-on reset, before the first core reset. The core and
+APB resets leave the TAP's ``scan_mode`` and ``bist_sel`` as they are, and with ``trst_n`` held high and ``tck``
+stopped the block can power up with ``scan_mode`` at 1, which holds every macro's chip enable low and bypasses
+the reset synchronizers, or with ``bist_sel`` at 1, which hands the macros to BIST.
+
 Loading coefficients
 ====================
 
@@ -202,16 +207,19 @@ settings:
 * ``PHASE_SCALE`` must be round(2^20 / g) for strobes ``g`` cycles apart, so that the phase of ``frame_ref``
   becomes 1/16 sample: 2983 at 1.35 GHz (351.5625 cycles), 2684 at 1.5 GHz (390.625 cycles), 5243 for 200
   cycles. The reset value, 2983, suits the 1.35 GHz grade, so the fast grade's software writes 2684.
-* ``FRAME_LEN`` must equal the number of instants between ``frame_ref`` pulses, even and from 2400 to 40,000.
-  The cell positions within a frame (``d0`` of the specification, section Frame offset) do not scale with it,
-  and the reported offset is taken modulo ``16 x FRAME_LEN``.
+* ``FRAME_LEN`` is normally the number of instants between ``frame_ref`` pulses, even and from 2400 to
+  40,000. It sets the modulus of the reported offset, ``16 x FRAME_LEN``, and pulses at another spacing within
+  the interface's bounds are measured by the same rule, each offset from the latest pulse. The cell positions
+  within a frame (``d0`` of the specification, section Frame offset) do not scale with it.
 
 With strobes 200 cycles apart and ``FRAME_LEN`` at 2400, a period lasts 480,000 cycles.
 
-Faster strobes also shorten the time that a started job has for its fetches. Below 280 cycles a strobe, an NR
-job that starts in the last cycles before its deadline can be dropped at its first PBCH fetch and counted in
-``CNT_DROP`` (the specification, section Candidates and deadlines). ``frame_ref`` pulses must be at least
-1,024 cycles apart to start a period each.
+Faster strobes also slow the ID detector's fetches, which read the window only in the cycles that the sweeps
+leave free. Jobs that start close to their deadline are then dropped at their fetches and counted in
+``CNT_CAND_DROP`` (specification, section Candidates and deadlines). Under a sustained backlog of candidates
+identification goes on at the real strobe rate, but with strobes 200 cycles apart a backlog of either class
+can stop it until the backlog clears. ``frame_ref`` pulses must be at least 1,024 cycles apart to start a
+period each.
 
 A simulation of the RTL that starts every register at a random value (Verilator's ``+verilator+rand+reset+2``)
 stops at time 0 on a protocol assertion of the correlator, whose guard is the synchronized reset and is itself
@@ -264,7 +272,9 @@ From Run-Test/Idle, the tester:
 #. Waits at least 2,600 ``clk`` cycles (50 ``tck`` cycles in Run-Test/Idle), then scans 0x00000002 and reads the
    captured value. Scanning 0x00000002 keeps ``bist_sel`` without starting another run. It repeats this until
    bit 0 (done) is 1.
-#. Reads bit 1 (any fail) and bits 22 to 2 (one a macro) of the last capture.
+#. Reads bit 1 (any fail) and bits 22 to 2 (one a macro) of the last capture. A capture shows done only with
+   the fail bits of the finished run, because done and fail change in one ``clk`` cycle, every bit reaches its
+   synchronizer within one core period, and the TAP shows done only when two ``tck`` samples in a row hold it.
 #. Scans 0x00000000, which returns the macros to the core, then resets the core and reloads the coefficients.
 
 The whole sequence takes about 9,000 ``clk`` cycles. A stuck bit in any macro sets its fail bit and bit 1.
@@ -284,10 +294,10 @@ must be tied to 0.
 Estimates from typical-only memory views
 ========================================
 
-The kit gives the fakeram macros one typical view, which serves every corner with a 10% derate on the macro
-cells. Every path into or out of a memory, the Liberty models' arcs through them, the BIST timing, and the
-power and drop figures (which add the specification's memory power to the view's clock-pin energy) are
-therefore estimates.
+The kit gives the fakeram macros one typical view, which serves every corner with a 10% derate on the macros'
+arcs and on their setup and hold checks. Every path into or out of a memory, the Liberty models' arcs through
+them, the BIST timing, and the power and drop figures (which add the specification's memory power to the
+view's clock-pin energy) are therefore estimates.
 
 What is not signed off
 ======================

@@ -122,6 +122,11 @@ strobes come every 351 or 352 cycles with ``clk`` at 1.35 GHz, and every 390 or 
 may come as close as 200 cycles apart, since a correlation sweep takes 192 cycles. The first strobe after a core reset is instant 0, and each later strobe adds one to a 16-bit
 instant index.
 
+Under a sustained backlog of candidates, identification goes on at the real strobe rate. Faster strobes slow
+the ID detector's fetches, which read the window only in cycles that the sweeps leave free. With strobes 200
+cycles apart, for example, a backlog of either class can stop identification until the backlog clears
+(specification, section Candidates and deadlines).
+
 Each strobe is forwarded as a one-cycle ``fwd_valid`` pulse with the scaled word. A strobe sampled at rising
 edge E0 is seen on ``fwd_valid`` in the cycle after edge E4, so a receiver samples it at edge E5. The latency is
 five cycles for all samples, and nothing stalls the forward path. ``fwd_data`` keeps its last value between
@@ -314,10 +319,10 @@ Registers
 =========
 
 The slave follows the AMBA APB protocol with ``apb_ready`` and ``apb_slverr``. ``ID`` and ``COEF_DATA`` live on
-the ``pclk`` side and answer without crossing. Every other register lives in the ``clk`` domain, and an access
-to it crosses through the register handshake and back, which takes about three to five ``pclk`` cycles with
-``apb_ready`` low. An unmapped address, a write to a read-only register and a read of a write-only register end
-with ``apb_slverr``. Bits not listed read as 0 and ignore writes.
+the ``pclk`` side and end in the first access cycle, with no wait state. Every other register lives in the
+``clk`` domain, and an access to it crosses through the register handshake and back, which takes about three to
+five ``pclk`` cycles with ``apb_ready`` low. An unmapped address, a write to a read-only register and a read of a
+write-only register end with ``apb_slverr``. Bits not listed read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +344,8 @@ with ``apb_slverr``. Bits not listed read as 0 and ignore writes.
      - STATUS
      - RO
      - ``[0]`` ready (the tracker's post-reset clear has ended), ``[1]`` ref_seen, ``[2]`` window_full (1024
-       instants written since reset), ``[31:16]`` candidates waiting
+       instants written since reset), ``[31:16]`` candidates waiting at the queue's addresses, in the three
+       region heads and in the job offered to the ID detector, at most 260
    * - 0x00C
      - FRAME_LEN
      - RW
@@ -395,7 +401,7 @@ with ``apb_slverr``. Bits not listed read as 0 and ignore writes.
    * - 0x060
      - CNT_PEAKS
      - RO
-     - peaks issued
+     - peaks detected, including those dropped at a full peak queue
    * - 0x064
      - CNT_IDENT
      - RO
@@ -479,8 +485,9 @@ Requests that meet
        one after the other in either order (order free), each whole. The period counter and its sweep go on
        while ``track_en`` is 0
    * - Measurements while ``track_en`` is 0
-     - They wait. Identified results and then candidates back up, and candidates that pass their deadline are
-       dropped and counted
+     - They wait. Four candidates leave the queue's regions and wait on the way to the tracker: the job offered
+       to the ID detector and three identified results, two of which are already counted in ``CNT_IDENT``.
+       Further candidates back up in the regions, and those that pass their deadline are dropped and counted
    * - ``CNT_CLEAR`` and a counter increment in one cycle
      - The increment is counted or lost (order free). Every increment after the clear is counted
    * - A report when the report queue is full
@@ -488,6 +495,10 @@ Requests that meet
        takes the head in that cycle, the new report is kept as the last entry and nothing is counted
    * - A peak when the peak queue (8) is full
      - Dropped and counted in ``CNT_PEAK_DROP``
+   * - Peaks of one PSS found in one sweep on several streams
+     - They have the same nearest instant, so those of one class have equal deadlines. They are issued one lane
+       group a cycle and enter the candidate queue in stream order, so within a region the lowest stream is
+       served first
    * - A candidate at a full queue region
      - Dropped and counted in ``CNT_CAND_FULL``
    * - A new cell when all 256 rows are in use
@@ -520,25 +531,29 @@ What each reset does alone
      - Effect
    * - ``rst_n``
      - Every ``clk``-domain register returns to its reset value. That includes the configuration registers
-       (``CTRL`` to ``STREAM_CFG``, ``TABLE_*``), the counters, the instant index, the window fill,
-       ``ref_seen``, the period counter, the peak, candidate and report queues, the ID detector and the forward
-       pipeline, so samples and reports in flight are lost. The macros keep their contents. After the reset
-       the tracker clears the valid bits of its nine macros in 256 cycles, with ``STATUS.ready`` at 0, and
-       search restarts once a ``frame_ref`` has been latched and 258 instants written. On the APB side, an
-       access to a ``clk``-domain register ends at once with ``apb_slverr`` while the core is in reset. An
-       access in flight when it starts ends with ``apb_slverr``, unless the core had already answered it, in
-       which case it completes with that answer. ``ID`` and ``COEF_DATA`` answer
-       normally, with the staged word kept. A BIST run in progress is abandoned. A core reset does not start a
-       BIST run, and it leaves the TAP as it is
+       (``CTRL`` to ``STREAM_CFG``, ``TABLE_*``), the counters, the instant index, the window fill, ``ref_seen``,
+       the period counter, the peak, candidate and report queues, the ID detector and the forward pipeline, so
+       samples and reports in flight are lost. The window, FFT, coefficient and candidate macros keep their
+       contents. After the reset the tracker writes 0 to all 256 rows of its nine macros in 256 cycles, with
+       ``STATUS.ready`` at 0, so a ``TABLE_CMD`` read then returns 0, and search restarts once a ``frame_ref``
+       has been latched and 258 instants written. On the APB side, an access to a ``clk``-domain register ends at
+       once with ``apb_slverr`` while the core is in reset. An access in flight when it starts ends with
+       ``apb_slverr``, unless the core had already answered it, in which case it completes with that answer.
+       ``ID`` and ``COEF_DATA`` answer normally, with the staged word kept. A BIST run in progress is abandoned.
+       A core reset does not start a BIST run, and it leaves the TAP as it is
    * - ``presetn``
      - The ``pclk``-side registers return to reset (``COEF_DATA`` to 0) and the register and coefficient
-       handshakes are cleared at both ends. An access in flight is abandoned, and a write in it takes effect
-       once or not at all. Core registers, the sample and report traffic and the tracker are unchanged. The APB
-       master is reset with the slave and starts a new access, setup phase first, after the reset
+       handshakes are cleared at both ends. An access in flight is abandoned, and a write in it takes effect once
+       or not at all. A ``COEF_LOAD`` or ``TABLE_CMD`` that the core has already taken is finished there, so it
+       takes effect once. Until it has finished, a cut ``TABLE_CMD`` holds back the next access to any core
+       register, and a cut ``COEF_LOAD`` the next ``COEF_LOAD``. Core registers, the sample and report traffic
+       and the tracker are unchanged. The APB master is reset with the slave and starts a new access, setup phase
+       first, after the reset
    * - ``trst_n``
-     - The TAP goes to Test-Logic-Reset with IDCODE selected, and ``scan_mode`` and ``bist_sel`` go to 0,
-       without ``tck``. ``bist_sel`` reaches the macros three ``clk`` edges later. A run in progress stops, and
-       the core must be reset before functional use. No BIST run starts
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, and ``scan_mode`` and ``bist_sel`` go to 0, without
+       ``tck``. ``bist_sel`` reaches the macros three ``clk`` edges later. A run in progress stops, and the core
+       must be reset before functional use. No BIST run starts. ``rst_n`` and ``presetn`` leave ``scan_mode`` and
+       ``bist_sel`` as they are, so ``trst_n`` must be asserted at power-up, before the first core reset
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -639,7 +654,7 @@ rising edge of ``tck``, and ``jtag_tdo_en`` is 1 in Shift-IR and Shift-DR.
    * - SCAN
      - 0x8
      - 1 bit
-     - ``scan_mode`` is 1 while this is the current instruction
+     - ``scan_mode`` is 1 while this is the current instruction. The data register captures 0
    * - MBIST
      - 0x9
      - 32 bits
@@ -654,7 +669,8 @@ rising edge of ``tck``, and ``jtag_tdo_en`` is 1 in Shift-IR and Shift-DR.
      - Meaning
    * - ``[0]``
      - Capture
-     - done, the last run has ended
+     - done, 1 once a run has ended. It is 0 from a core reset until a run ends, and a run abandoned by
+       ``trst_n``, by ``bist_sel`` going to 0 or by a core reset leaves it 0
    * - ``[1]``
      - Capture
      - fail, any macro failed
@@ -673,7 +689,9 @@ rising edge of ``tck``, and ``jtag_tdo_en`` is 1 in Shift-IR and Shift-DR.
      - ``bist_sel``. While 1 the macros belong to BIST. Cleared by ``trst_n`` and by Test-Logic-Reset
 
 Done and fail cross into ``tck`` through synchronizers and are stable once a run has ended. Done is 0 while a
-run is going on. The procedure is in the integration notes, section Memory BIST.
+run is going on. A capture shows done only when two ``tck`` samples in a row hold it, and then with the fail
+bits of the finished run, so done shows one ``tck`` cycle after it has passed its synchronizer. The procedure
+is in the integration notes, section Memory BIST.
 
 
 Scan

@@ -133,8 +133,12 @@ group tree adds the eight lanes and the magnitude follows. A lane sums 32 taps o
 18 signed bits.
 
 ``LANES = 8G`` with ``G`` from 1 to 4 groups, and we plan on ``G = 4``. Then group ``g`` serves stream ``g`` at
-every instant. With fewer groups, group ``g`` serves stream ``(g + G * (i mod (4/G))) mod 4`` at instant ``i``,
-so the streams are searched in turn and real-time coverage of all four is lost.
+every instant. With fewer groups the streams are searched in turn, in visits of 1,024 instants: in the sweep of
+instant ``i`` group ``g`` serves stream ``(g + G * (floor(i / 1024) mod (4/G))) mod 4``. A visit searches its
+streams at every position, so peaks are found and interpolated as with four groups, but a stream is searched
+only one visit in ``4/G`` and real-time coverage of all four is lost. A PSS is found when its peak falls inside
+a visit of its stream, and as its position moves against the visits from one half frame to the next, every
+cell is found within a few frames. With three groups stream 3 is never searched.
 
 Peak detection
 --------------
@@ -147,13 +151,16 @@ a peak at PSS start ``n`` is issued when::
     peak_enable = search_en and ref_seen and (win_fill >= 258)
 
 ``c`` reads instants back to ``i - 255`` and ``a`` back to ``i - 257``, so all three use only instants written
-since reset once 258 have been written. A peak carries the stream, the PSS, ``n`` and ``a``, ``b``, ``c``. The
+since reset once 258 have been written. This holds for every ``G``. With fewer than four groups ``a``, ``b`` and
+``c`` must also come from one visit, so the sweeps with ``i mod 1024`` below 2 issue no peak, and a peak at
+``n`` is issued only when ``n + 256`` lies at least two instants into a visit of its stream. A peak carries the stream, the PSS, ``n`` and ``a``, ``b``, ``c``. The
 correlator keeps up to eight peaks for timing and counts any further one as dropped.
 
 Interpolation
 -------------
 
-Timing fits a parabola through ``a``, ``b``, ``c`` and rounds its vertex to 1/16 sample::
+``a``, ``b`` and ``c`` are the magnitudes at three adjacent positions for every ``G``, so the vertex lies
+within half a sample of ``n``. Timing fits a parabola through them and rounds its vertex to 1/16 sample::
 
     num  = |c - a|
     den  = 2b - a - c                      (> 0 for a peak)
@@ -204,23 +211,32 @@ sample is lost 1024 instants after it was written.
 * NR. The SSB is PSS, PBCH, SSS, PBCH in four consecutive symbols. All three are in the window together from
   ``s + 1077`` to ``s + 1297``. The job waits for that interval in the queue and does not hold the FFT.
 
-For TDD and NR the deadline keeps 32 instants (about 11,000 cycles) before the first fetched sample is lost,
-so the job has time to finish its fetches. A candidate whose deadline has passed, or whose first sample lies
-before the first instant written after reset, is dropped and counted. The detector also drops a job whose
-fetch ends after the fetched symbol's first sample has been overwritten (1024 instants after it was written).
-At the real strobe rate that never happens to a job started before its deadline. The first PBCH fetch of an NR
-job ends about 8,600 cycles after the job starts (13,800 with strobes 200 cycles apart, because the fetch
-reads only in the cycles that the sweeps leave free). With strobes less than 280 cycles apart a job started in
-the last cycles before its deadline can therefore be dropped there. A dropped job leaves no state behind, and the
-next job restarts the DMRS search. The TDD deadline is ``F/2 + 168``
-instants after the PSS start, which stays below the 20,480 instants that frame offset arithmetic allows as long
-as ``F`` is at most 40,000.
+For TDD and NR the deadline keeps 32 instants (about 11,000 cycles) before the first fetched sample is lost. The
+FDD deadline keeps none, because ``ni + 750`` is the instant at which the SSS's first sample is overwritten. A
+candidate whose deadline has passed before the queue hands it over, or whose first sample lies before the first
+instant written after reset, is dropped and counted. The detector also drops a job whose fetch ends after the
+fetched symbol's first sample has been overwritten (1024 instants after it was written). An FDD job that the
+detector starts less than one fetch before its deadline is therefore dropped at its SSS fetch, and an NR job is
+dropped at its first PBCH fetch when that fetch ends more than 32 instants after its deadline. The first PBCH
+fetch of an NR job ends about 8,600 cycles after the job starts (13,800 with strobes 200 cycles apart, because the
+fetch reads only in the cycles that the sweeps leave free). A job that the queue hands over while the previous job
+is still in the detector waits for that job to end before its own fetches, and the wait counts against its
+deadline. Under a sustained backlog, jobs are therefore dropped at their fetches at the real strobe rate too, and
+identification goes on. With faster strobes (200 cycles apart, for example) the job that earliest-deadline service
+picks is the candidate nearest its deadline and can be dropped at its fetch every time, so a backlog of either
+class can stop identification until the backlog clears. A dropped job leaves no state behind, and the next job
+restarts the DMRS search. The TDD deadline is ``F/2 + 168`` instants after the PSS start, which stays below the
+20,480 instants that frame offset arithmetic allows as long as ``F`` is at most 40,000.
 
 The 256x34 macro is split into three circular regions: FDD at addresses 0 to 63, NR 64 to 127 and TDD 128 to
 255. TDD gets the largest region because its candidates wait about half a frame. Within a class, arrival order
-equals deadline order, so the queue keeps only the head of each region in registers and hands the ID detector
-the ready head with the earliest deadline (ties go to FDD, then NR, then TDD). A candidate that arrives at a
-full region is dropped and counted.
+equals deadline order, so the queue keeps only the head of each region in registers, beside the region's 64
+addresses (TDD 128), and a region holds 65 candidates (TDD 129). A candidate that arrives while every address
+of its region holds a candidate is dropped and counted. The queue hands the ID detector the ready head with
+the earliest deadline (ties go to FDD, then NR, then TDD) as soon as its job register is free, which is from
+the cycle after the detector takes the previous job. The new job waits there while the previous one is
+fetched, transformed and searched and its result is passed on, and a candidate with an earlier deadline that
+arrives in that time waits behind it.
 
 FFT
 ---
@@ -402,9 +418,9 @@ The other jobs wait less. At an idle tracker the sweep starts 2 cycles after ``r
 518, a table access makes it at most 521, and the post-reset clear at most 769. A later pulse reaches the
 tracker 4 cycles after its pin and is absorbed when that is no later than the last cycle of the sweep. At an
 idle tracker pulses up to 514 cycles apart are therefore absorbed and those 515 or more apart start a period,
-while pulses 796 or more apart always start their own. ``make eco-span`` checks the span against the closest
-pulses of every released case, and measures it with a probe bound into the tracker. The probe gave 799 cycles
-at most in a directed bench and 518 in every released case of both grades. The closest pulses of a released
+while pulses 796 or more apart always start their own. The span was checked against the closest pulses of
+every released case, and measured with a probe bound into the tracker (``make eco-span`` at commit 34b4578).
+The probe gave 799 cycles at most in a directed bench and 518 in every released case of both grades. The closest pulses of a released
 case are 801 cycles apart (``apb_coef``), 2 cycles beyond the span, so every released case keeps its outcome.
 
 Field widths
@@ -566,11 +582,11 @@ each ``clk``/``pclk`` handshake is cleared at both ends while either reset is as
 alone would otherwise repeat or invent a transfer. The TAP must reset without ``tck``, so its state,
 instruction and mode registers are non-scan flops that ``trst_n`` clears asynchronously.
 
-After ``rst_n`` the tracker clears the valid bits of its nine macros in 256 cycles, ingest restarts the instant
-count and the window fill, and no peak is issued before the first ``frame_ref`` has been latched and 258
-instants have been written. The coefficient memory is not cleared and keeps its contents. ``presetn`` alone
-never changes a register that the core uses. The minimum lengths (``rst_n`` and ``presetn`` 60 ns at nominal
-clocks, ``trst_n`` 10 ns) and what each reset alone does at the ports are derived in the interface
+After ``rst_n`` the tracker writes 0 to all 256 rows of its nine macros in 256 cycles, ingest restarts the
+instant count and the window fill, and no peak is issued before the first ``frame_ref`` has been latched and 258
+instants have been written. The window, FFT, coefficient and candidate macros keep their contents. ``presetn``
+alone never changes a register that the core uses. The minimum lengths (``rst_n`` and ``presetn`` 60 ns at
+nominal clocks, ``trst_n`` 10 ns) and what each reset alone does at the ports are derived in the interface
 specification, section Resets.
 
 
@@ -935,7 +951,7 @@ it. Timing closes in all modes at the slow corner with OCV, and hold also at the
 rest on the typical-only macro view are estimates.
 
 ``LANES`` is 32. The architecture accepts 8 to 32 in steps of eight after trial synthesis. Eight lanes take
-about 45% of the cells off, but the streams are then searched in turn.
+about 45% of the cells off, but the streams are then searched in turn (section Correlation).
 
 
 Speed grades

@@ -362,8 +362,18 @@ def read_tap_bist(path, instruction):
     outputs = [word.strip() for word in sync.group(2).split(",")]
     synchronized = dict(zip(outputs, inputs))
     declared = dict((name, packed) for packed, name in re.findall(r"\blogic\s*(\[[^\]]*\])?\s*(\w+)\s*;", text))
+
+    # A field may also join a synchronizer output with its own copy one tck edge later (done shown only when
+    # two samples hold it): it then reads that status one edge later.
+    copies = dict(re.findall(r"\b(\w+)\s*<=\s*(\w+)\s*;", text))
+    later = {}
+    for name, first, second in re.findall(r"\bassign\s+(\w+)\s*=\s*(\w+)\s*[&|]\s*(\w+)\s*;", text):
+        for output, copy in ((first, second), (second, first)):
+            if output in synchronized and copies.get(copy) == output:
+                later[name] = output
     return {"length": int(register.group(1)) + 1, "fields": capture.group(1), "synchronized": synchronized,
-            "declared": declared, "select": int(select_bit.group(1)), "start": int(start_bit.group(1))}
+            "later": later, "declared": declared, "select": int(select_bit.group(1)),
+            "start": int(start_bit.group(1))}
 
 
 def capture_fields(tap, names, where):
@@ -381,10 +391,11 @@ def capture_fields(tap, names, where):
         else:
             reduced = part.startswith("|")
             name = part.lstrip("|").strip()
-            if name not in tap["declared"] or name not in tap["synchronized"]:
+            output = tap["later"].get(name, name)
+            if name not in tap["declared"] or output not in tap["synchronized"]:
                 raise BistError(f"{where}: captured field {part} is no synchronized status")
             width = 1 if reduced else width_of(tap["declared"][name], names, where)
-            meaning = ("any", tap["synchronized"][name]) if reduced else ("status", tap["synchronized"][name])
+            meaning = ("any", tap["synchronized"][output]) if reduced else ("status", tap["synchronized"][output])
         fields.append((low, low + width - 1, meaning))
         low += width
     if low != tap["length"]:
@@ -545,8 +556,8 @@ def describe(design, source):
     select = 1 << design["tap_bist"]["select"]
     start = select | 1 << design["tap_bist"]["start"]
     tms, tdi = load_sequence(code, tap["length"])
-    # wait for the run, then two tck edges for the status synchronizers
-    idle = math.ceil(cycles["total"] * clk / tck) + 2
+    # wait for the run, then two tck edges for the status synchronizers and one for a second sample
+    idle = math.ceil(cycles["total"] * clk / tck) + 2 + (1 if design["tap_bist"]["later"] else 0)
     lines = [
         f"# Memory BIST of {os.environ.get('DESIGN', 'the design')}, from the RTL, {source} and the macro LEF views.",
         "# Times are in ps and places in um, with each macro's origin and orientation as the layout gives them.",
@@ -658,6 +669,8 @@ def self_test(folder):
         ("a wrong macro label", "rtl", labelled_path, r"(\.INDEX\s*\()([^)]*)\)", r"\g<1>\g<2> + 1)"),
         ("a missing LEF view", "lef", None, None, None),
         ("an unparsable instruction code", "tap", tap_path, r"(IR_MBIST\s*=\s*)[^;]+;", r"\g<1>4'hq9;"),
+        ("done captured before its synchronizer", "tap", tap_path, r"(assign\s+done_seen\s*=\s*)done_sync",
+         r"\g<1>bist_done"),
     ]
     missed = []
     for name, kind, source, pattern, replacement in cases:

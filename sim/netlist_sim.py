@@ -378,9 +378,11 @@ def write_mbist_include(instances, bist, path):
 # The first flop of every two-flop synchronizer (stage1_q, the name that the scan stitcher also goes by)
 # samples a signal of another clock, which the SDC bounds by a maximum delay alone. A testbench whose clocks
 # run free puts an edge inside its window sooner or later, and the unknown from that check would stop the
-# handshake behind it. Timed testbench runs therefore leave out the setup, hold, recovery and removal
+# handshake behind it. Timed runs with free clocks therefore leave out the setup, hold, recovery and removal
 # checks of these flops, and keep every other check.
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"\(INSTANCE \S*\bstage1_q\b")
+# the runs whose clocks run free against each other: the benches, and BIST with tck against clk
+FREE_CLOCK_TESTS = ("bench", "mbist")
 SAMPLING_CHECKS = ("(SETUP ", "(HOLD ", "(SETUPHOLD ", "(RECOVERY ", "(REMOVAL ", "(RECREM ")
 
 
@@ -524,14 +526,15 @@ def run_simulation(test, netlist, out_dir, chains_path, plusargs, timeout, bist_
     else:
         violations.unlink(missing_ok=True)
         run_sdf = timing["sdf"].resolve()
+        if test in FREE_CLOCK_TESTS:
+            bench_sdf = run_sdf = out_dir / "delays.sdf"
+            flops, dropped = without_synchronizer_checks(timing["sdf"], bench_sdf)
+            bench_lines = [f"sdf: {dropped} sampling checks of {flops} synchronizer first stages left out"]
         if test == "bench":
             # The testbench drives and samples the core's ports against the clock's mean arrival.
             arrival, registers = mean_clock_arrival(timing["sdf"], timing["delays"], "clk")
             plusargs = [f"+clock_arrival_ns={arrival:.4f}"] + list(plusargs)
-            bench_sdf = run_sdf = out_dir / "delays.sdf"
-            flops, dropped = without_synchronizer_checks(timing["sdf"], bench_sdf)
-            bench_lines = [f"clk reaches its {registers} registers {arrival:.3f} ns after the pin on average",
-                           f"sdf: {dropped} sampling checks of {flops} synchronizer first stages left out"]
+            bench_lines.insert(0, f"clk reaches its {registers} registers {arrival:.3f} ns after the pin on average")
         command = setting("SIM_TIMED_COMMAND").format(files=file_list, top=top, scope=f"{top}.dut", sdf=run_sdf,
                                                        delays=timing["delays"], violations=violations)
     command = shlex.split(command) + list(plusargs)

@@ -45,7 +45,7 @@ and rows at y = 25, 75 and 125 um, with VDD where column plus row is even (the f
 elsewhere, 8 VDD and 7 VSS sites. Each bump's 16 um pad must connect to all three straps of its net beneath
 it. The static drop analysis assumed exactly these sites and fed each rail only at its own pads:
 
-.. list-table:: Static drop at the workload's peak, typical corner (recorded sign-off run signoff-5, commit 39a8c13)
+.. list-table:: Static drop at the workload's peak, typical corner (recorded sign-off run signoff-7, commit 54a505a)
    :header-rows: 1
 
    * - Grade, peak power
@@ -54,29 +54,29 @@ it. The static drop analysis assumed exactly these sites and fed each rail only 
      - Feed points
      - Worst drop
      - Where
-   * - 1.35 GHz, 127.2 mW
+   * - 1.35 GHz, 128.2 mW
      - VDD
      - 8
      - 240
-     - 8.7 mV (1.25%, limit 2.4%)
+     - 9.0 mV (1.29%, limit 2.4%)
      - window bank 1, (56.2, 150.4) um
-   * - 1.35 GHz, 127.2 mW
+   * - 1.35 GHz, 128.2 mW
      - VSS
      - 7
      - 210
-     - 13.5 mV (1.93%, limit 2.4%)
+     - 14.2 mV (2.03%, limit 2.4%)
      - window bank 0, (24.5, 150.0) um
-   * - 1.5 GHz, 135.5 mW
+   * - 1.5 GHz, 136.6 mW
      - VDD
      - 8
      - 240
-     - 9.4 mV (1.35%, limit 2.4%)
+     - 9.8 mV (1.40%, limit 2.4%)
      - window bank 1, (56.2, 150.4) um
-   * - 1.5 GHz, 135.5 mW
+   * - 1.5 GHz, 136.6 mW
      - VSS
      - 7
      - 210
-     - 14.6 mV (2.09%, limit 2.4%)
+     - 15.4 mV (2.20%, limit 2.4%)
      - window bank 0, (24.5, 150.0) um
 
 The drop fell far less than the power did, because the worst points sit at the window banks, whose clocks
@@ -108,7 +108,7 @@ Clock insertion delays
 The port budgets count from the mean clock arrival at the port registers after the tree, which the top level
 must know to balance its own clocks against the block. From the recorded sign-off run (mode ``func``):
 
-.. list-table:: Mean clock arrival at the port registers, mode func (recorded sign-off run signoff-5, commit 39a8c13; the same in both grades)
+.. list-table:: Mean clock arrival at the port registers, mode func (recorded sign-off run signoff-7, commit 54a505a; the same in both grades)
    :header-rows: 1
 
    * - Clock
@@ -119,25 +119,26 @@ must know to balance its own clocks against the block. From the recorded sign-of
      - Skew at SS (limit at 1.35 GHz, at 1.5 GHz)
    * - ``clk``
      - 231
-     - 245 ps
-     - 183 ps
-     - 149 ps
-     - 9.2 ps (37 ps, 33 ps)
+     - 264 ps
+     - 196 ps
+     - 158 ps
+     - 35.2 ps (37 ps, 33 ps: missed at 1.5 GHz)
    * - ``pclk``
      - 345
-     - 109 ps
-     - 83 ps
-     - 68 ps
-     - 3.1 ps (500 ps)
+     - 126 ps
+     - 96 ps
+     - 79 ps
+     - 1.9 ps (500 ps)
    * - ``tck``
      - 15
-     - 92 ps
-     - 67 ps
-     - 52 ps
-     - 0.5 ps (2 ns)
+     - 100 ps
+     - 72 ps
+     - 56 ps
+     - 0.2 ps (2 ns)
 
-The clock ports are on the north edge, and the registers beside the west and east pins see the ``clk`` tree's
-mean arrival within 10 ps at every corner.
+The clock ports are on the north edge. The registers beside the west and east pins see the ``clk`` tree's mean
+arrival within 21 ps at TT and FF, and within 35.2 ps at SS, where the worst is ``frame_ref``'s input register.
+That is over the 33 ps of the 1.5 GHz grade, which is open.
 
 West inputs
 ===========
@@ -302,32 +303,36 @@ view's clock-pin energy) are therefore estimates.
 What is not signed off
 ======================
 
-At the release the sign-off command passes every check that applies to a flat block. Antenna rules do not
+At release 1.2 the sign-off command passes every check that applies to a flat block. On release 1.4's layout
+the 1.5 GHz grade misses one item, the port register skew above, and the 1.35 GHz grade passes every check. Antenna rules do not
 apply (the kit has none), nor do flat timing across levels, a frozen database or project-specific faults. The
 figures that rest on the typical-only memory views above are estimates, and so is the drop, which depends on
 the memory power. The kit has no LVS deck of its own for ASAP7, so LVS is the sign-off command's comparison of
 the layout with the netlist.
 
-Release 1.3
-===========
+Changes since release 1.2
+=========================
 
-Release 1.3 changes the period count for wide and close ``frame_ref`` pulses, and no other function. A pulse
-that comes while an earlier one waits for its period sweep, or while that sweep runs, now starts no period of
-its own. A pulse up to 515 cycles wide, such as a frame timer on a slower clock gives, therefore starts one
-period, where release 1.2 started two for any pulse of two or more cycles. It is referenced to its last cycle,
-and a pulse that is absorbed still moves the reference. Pulses 796 or more cycles apart always start a period
-each, so one-cycle pulses at least 1,024 cycles apart, as the interface specification asks, behave as before.
-The interface specification, section Frame reference, gives the rule and the window in between.
+Release 1.4 is laid out again from synthesis with the changes below, so its cells, placement and clock tree
+differ from release 1.2's. The outline, the macro placement and the power grid come from the same scripts and
+are unchanged, and every pin stays on its edge. The pin placer sets the positions along each edge from the
+placement, though, so they moved: up to 17 um on the north and south edges, 105 um on the west edge and 159
+um on the east edge, where the ``fwd_*`` and ``rpt_*`` pins also changed order. The top level must take the
+pins from release 1.4's LEF abstract.
 
-The change was made as an ECO on the routed database of release 1.2. Two cells were placed in free sites
-beside ``u_tracker.sweep_pending`` (a NOR2x1 and an OA21x2, in place of fill cells), and six nets were routed
-again. Ports, pins, pin order, outline, placement and the clock tree are those of release 1.2, and no cell was
-removed or moved. The LEF abstract is therefore the same as in release 1.2 (hand-off of run signoff-6).
+* The period count for wide and close ``frame_ref`` pulses. A pulse that comes while an earlier one waits
+  for its period sweep, or while that sweep runs, starts no period of its own. A pulse up to 515 cycles wide,
+  such as a frame timer on a slower clock gives, therefore starts one period, where release 1.2 started two
+  for any pulse of two or more cycles. It is referenced to its last cycle, and a pulse that is absorbed still
+  moves the reference. Pulses 796 or more cycles apart always start a period each, so one-cycle pulses at
+  least 1,024 cycles apart, as the interface specification asks, behave as before. The interface
+  specification, section Frame reference, gives the rule and the window in between.
+* The MBIST data register shows done only with the fail bits of the finished run (section Memory BIST
+  above). Done is seen one ``tck`` cycle later than in release 1.2, which the procedure's polling absorbs.
+* With fewer than 32 lanes the streams are visited in turn, 1,024 instants at a time (specification, section
+  Correlation). At 32 lanes the synthesized logic is unchanged.
+* The memories' setup and hold checks carry the 10% derate of their arcs.
 
-The hand-off views come from the ECO's database. ``make signoff`` rebuilds release 1.2's database in
-``build/sftd/``, checks it against the release, makes the ECO on it and writes the views with the same file
-names into ``build/eco/handoff/`` (LEF, Liberty, netlist, SPEF and SDC), the GDS into
-``build/eco/final/sftd.gds`` and the BIST descriptions into ``build/eco/mbist/``. The views in
-``build/sftd/handoff/`` are those of release 1.2 and are not handed off. The drop and clock insertion tables
-above are from release 1.2 (run signoff-5). The figures of the ECO layout come from the sign-off runs of the
-ECO configurations (run signoff-6).
+Release 1.3 made the first change as an ECO on release 1.2's routed database. That layout, its patch, change
+and layout scripts (``eco/``) and its configurations ``signoff/sftd_eco.toml`` and ``signoff/sftd_1500_eco.toml``
+belong to commit 34b4578 and are not handed off.

@@ -567,8 +567,10 @@ group's gate at the root of its own region, so a closed group stops its whole su
 the west and east edges must see the tree's mean arrival, and their insertion delay is kept small because it
 counts against the port budgets. The stage budget allows up to about 360 ps of insertion delay. The ``pclk`` and
 ``tck`` trees stay in the north part of the block, where the APB slave and the TAP are placed. In the recorded
-sign-off run of both grades (signoff-5) the ``clk`` tree reaches its 231 port registers at a mean of 245 ps at
-SS (183 ps at TT, 149 ps at FF), within 10 ps of one another, and the clock-pin slew is at most 41 ps at TT.
+sign-off run of both grades (signoff-7) the ``clk`` tree reaches its 231 port registers at a mean of 264 ps at
+SS (196 ps at TT, 158 ps at FF), and the clock-pin slew is at most 40.3 ps at TT. One of them, ``frame_ref``'s
+input register, lies 35.2 ps from the mean at SS, over the 33.3 ps that the 1.5 GHz grade allows. The flow
+bounds the skew over all registers and does not yet hold the port registers apart.
 
 
 Resets

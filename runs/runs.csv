@@ -38,3 +38,11 @@ release-6,2026-12-27,17fa58c,sign-off,76763,25093,14.8,12.6,0,9.4,0,0,sftd_1500 
 eco-1,2026-12-27,b649eb0,functional ECO,86561,25093,14.8,12.6,0,9.4,0,0,"frame reference fix on release 1.2's rebuilt database (DEF sha256 617c3530...); not metal-only: 2 cells added beside sweep_pending, 6 nets rerouted, 0 router violations; flow's reading at SS func_1500 and FF"
 signoff-6,2026-12-27,4cced28,sign-off,76106,25093,14.8,86.6,0,9.4,0,0,"sftd_eco (1.35 GHz): make signoff with --record from a fresh clone, 123 min; SIGNOFF PASS 30 checks; frozen kept with 2 cells added and 6 nets rerouted; peak 127.17 mW; drop 1.25% VDD and 1.93% VSS; cells: the patched synthesis"
 signoff-6,2026-12-27,4cced28,sign-off,76106,25093,14.8,12.6,0,9.4,0,0,"sftd_1500_eco (1.5 GHz): the same run and build; SIGNOFF PASS 30 checks; peak 135.49 mW; drop 1.35% VDD and 2.09% VSS"
+tests-1,2026-12-28,46f1daa,tests,,,,,,,,,"bist_status bench: 1,232 captures of 1,207,908 with done and the wrong fail bits on release 1.3's TAP, none after the fix; lanes bench: 8 lanes fail (23/16 sample, a cell never reported), 16 fail (7/16), 32 pass (1/16), all pass after the fix with 1/16; trst_n release proved in 0.6 s"
+layout-1a,2026-12-28,46f1daa,routing,,25176,,-5.7,-73.0,8.9,0,0,"first layout from synthesis with the macros' check derate; func_1500 at SS by the sign-off timer; 27 endpoints from rpt_ready miss; the flow's own reading +4.6 ps"
+layout-1b,2026-12-28,46f1daa,routing,,,,-3.7,-7.5,8.3,0,0,"setup and hold repair on global routes keep 12 ps in hand; 4 endpoints from rpt_ready miss behind two delay cells"
+layout-1c,2026-12-28,b24afff,routing,,25227,,9.2,0.0,8.3,0,0,"the routed ECO reads the slow corner alone and may swap hold cells (15 swaps); slack check of signoff at 1.5 GHz: setup +14.2 ps, hold +8.3 ps; DEF sha256 8d6525fc..."
+power-2,2026-12-28,c95bedb,power,,25227,,,,,,,"sftd (1.35 GHz) on layout-1c (the DEF that signoff-7 records): signoff --only power of signoff/measure/sftd_average.toml; average 87.33 mW (goal 109.8); window unchanged (power/window.py --check)"
+power-2,2026-12-28,c95bedb,power,,25227,,,,,,,"sftd_1500 (1.5 GHz) on the same layout: average 88.98 mW (goal 117.4)"
+signoff-7,2026-12-28,54a505a,sign-off,76817,25227,16.8,88.2,0,8.3,0,0,"sftd (1.35 GHz): make signoff with --record from a fresh clone of 48b2438, brought to 929756c and 54a505a after two stops; SIGNOFF PASS 29 checks; peak 128.19 mW; drop 1.29% VDD and 2.03% VSS; 87,589 placed cells"
+signoff-7,2026-12-28,54a505a,sign-off,76817,25227,16.8,14.2,0,8.3,0,0,"sftd_1500 (1.5 GHz): the same run and build; SIGNOFF FAIL: clocks, port skew of u_ingest.in_ref_q 35.2 ps at SS against 33.3; 28 checks passed; peak 136.60 mW; drop 1.40% VDD and 2.20% VSS"

@@ -15,61 +15,68 @@ window banks and the coefficient memory in the west third, the lane groups in th
 candidate memory east of them, and the tracker's three columns of history and cell-table memories in the east
 third. `runs/route.png` shows the signal routing.
 
+## Release 1.4: one layout from synthesis with the BIST status rule, the search with fewer lanes and the memories' check derate
+
+Release 1.4 takes release 1.3's frame reference fix into the RTL, adds four changes (design review, DR-24 to
+DR-27), and lays the block out again from synthesis:
+
+- The MBIST data register shows done only when two `tck` samples in a row hold it, with the fail bits of both,
+  so a capture that shows done carries the finished run's fail bits (interface, section TAP and memory BIST).
+  Before, a `tck` edge between the status bits could show done with a fail bit still 0 for one cycle.
+- With 8 or 16 lanes the streams are visited in turn, 1,024 instants at a time, so a visit searches its
+  streams at every position and a peak is interpolated between neighbours (specification, section
+  Correlation). At 32 lanes the synthesized netlist is unchanged.
+- The memories' setup and hold checks carry the 10% derate of their arcs (`constraints/derate.sdc`).
+- The written reason for leaving `trst_n`'s release untimed in func and mbist is now the property that makes it
+  safe, and a proof of the TAP shows it.
+
+Each change has a test that failed before it (`make test-cases`, `runs/2026-12-28-follow-up.rst`). To close the
+faster grade with the check derate, setup repair on global routes keeps 12 ps in hand, and the routed ECO reads
+the slow corner alone, as sign-off reads setup. The outline, the macro placement and the power grid are
+release 1.2's and every pin stays on its edge, but the pins' positions along the edges moved with the new
+placement (integration notes, section Changes since release 1.2).
+
+The figures below come from the recorded sign-off run signoff-7 (a fresh clone of 48b2438 with an empty
+`build/`, `make signoff SIGNOFF_FLAGS=--record`, brought to 929756c and then 54a505a when the BIST description
+and the timed BIST simulation stopped it; `runs/2026-12-28-signoff-7.rst`). The 1.35 GHz grade gave **SIGNOFF
+PASS**, 29 checks. The 1.5 GHz grade gave **SIGNOFF FAIL** on one item of one check: the input register of
+`frame_ref` is clocked 35.2 ps after the mean clock arrival at SS, where the port registers may lie 33.3 ps
+(5% of 666.7 ps) from it. Every other check of that grade passed, and this miss is open. Release 1.2 (17fa58c,
+below) stays the block's release, and release 1.3's ECO was never released.
+
+| Target | Limit | 1.35 GHz (`sftd`) | 1.5 GHz (`sftd_1500`) | Run |
+|---|---|---|---|---|
+| BIST status through the TAP | a capture that shows done carries the finished run's fail bits | 0 of 1,207,908 captures wrong with skew between the bits (1,232 on release 1.3's TAP) | the same RTL | tests-1, signoff-7 test-cases |
+| Reports with 8 and 16 lanes | within the interpolation of the frame start, every visited cell reported | 8, 16 and 32 lanes within 1/16 sample (8 lanes: 23/16 before) | the same RTL | tests-1 |
+| Frame reference bench | one period for each pulse pattern that the interface states | 7 patterns pass on the RTL and on the netlist with SS delays (wide2 also with FF delays) | the same at 666.7 ps | signoff-7 |
+| Peak power in the specification's window | at most 144.2 mW and 156.5 mW | 128.19 mW | 136.60 mW | signoff-7 power |
+| Average power, end of the coefficient load to the end of the workload run | at most 109.8 mW and 117.4 mW | 87.33 mW | 88.98 mW | power-2 on signoff-7's layout (`signoff/measure/`, a measurement that signs off nothing) |
+| Search load, all four streams in real time | at most 55% | 54.62% | 49.16% | signoff-7 bench |
+| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | 5 cycles, spread 0 | signoff-7 bench |
+| March C- on all 21 macros | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | 5,466 in the bench; 2,576 in the netlist | signoff-7 bench and netlist simulations |
+| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | setup +88.2 ps, hold +8.3 ps, 90 of 90 items | setup +14.2 ps, hold +8.3 ps, 90 of 90 items | signoff-7 slack |
+| Clocks: port registers within 5% of the period of the mean arrival | 37.0 ps and 33.3 ps | 35.2 ps at SS, 44 of 44 items | **35.2 ps at SS: missed**, 42 of 44 items | signoff-7 clocks |
+| Static IR drop at peak | at most 2.4% per rail | 1.29% VDD, 2.03% VSS | 1.40% VDD, 2.20% VSS | signoff-7 ir (estimates: typical-only memory views) |
+| SLVT share of cells | at most 35% | 16.8% | 16.8% | signoff-7, make check-targets |
+| Scan chains | 16, within one flop, lockup latches | 16 chains of 982 to 983 flops, 14 lockup latches, shifted at SS and FF delays | the same layout | signoff-7 build and simulations |
+| Die area | at most 39,700 um2 | 39,676 um2, 66.5% utilization | the same layout | signoff-7 goals |
+| Cells | ceiling 160,000 | 76,817 synthesized; 87,589 placed | the same | signoff-7 size |
+| Routing, DRC, LVS | no overflow or violation, no marker beyond a stock block's, no open or short | passed | passed | signoff-7 routing, drc, lvs |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.3% of branches | the same | signoff-7 coverage |
+| Mutants | 85% of all, 70% in control logic | 90% (27 of 30), 90% (18 of 20) | the same | signoff-7 mutants |
+| DR-16 bench (reset_row0) | passes | on the RTL and the final netlist (no delays) | at 666.7 ps too | signoff-7 |
+
+Open: the port register skew of the 1.5 GHz grade, and with it that grade's sign-off and the release run.
+The timed netlist runs of the benches and of BIST leave out the sampling checks of the synchronizers' first
+flops, whose inputs come from free-running clocks.
+
 ## Release 1.3: functional ECO, one period for each frame reference pulse
 
-Release 1.3 mends one fault of release 1.2 (design review, DR-18): a `frame_ref` pulse that met the tracker in
-the cycle in which it launched the sweep of an earlier pulse started a second period, so a pulse two `clk`
-cycles wide advanced the period counter by 2. With a frame timer slower than `clk`, only 8 of the 16 history
-slots were written and a `VOTE.vote_min` above 8 suppressed every report. The tracker now clears
-`sweep_pending` when the sweep ends, so a pulse that comes while an earlier one waits for its sweep, or while
-that sweep runs, starts no period of its own (interface, section Frame reference). Legal pulses, at least 1,024
-cycles apart, keep their outcome: the longest span from a pulse to the end of its sweep is 799 cycles.
-
-The change was made as an ECO on release 1.2's routed database, which make rebuilds byte for byte from the
-unchanged flow (`make eco-base` holds the DEF to release 1.2's sha256). The RTL fix, the model's change and the
-frame reference bench are the patch `eco/frame_ref.patch`, applied to a copy in `build/eco/src`. The proof of
-release 1.2's netlist against the patched synthesis differs at `sweep_pending`'s next state alone. No rewire of
-existing cells or tie cells computes the new next state, so the ECO is not metal-only: it adds 2 cells (NOR2x1
-and OA21x2) in free sites beside the flip-flop and routes 6 nets again. No cell was removed or moved, and the
-clock tree, the 16 scan chains, the pins and the outline are release 1.2's (`runs/2026-12-27-eco.rst`). The
-synthesized cell count below is that of the patched RTL's synthesis, which the equivalence check reads; the
-layout holds release 1.2's cells and the two new ones.
-
-The figures in the table below come from the recorded sign-off run signoff-6 (a fresh clone of 4cced28 with an
-empty `build/`, `make signoff SIGNOFF_FLAGS=--record`, 123 minutes), which gave **SIGNOFF PASS** for both ECO
-configurations, `sftd_eco` and `sftd_1500_eco`, 30 checks each, and for the average power from the measurement
-configurations on the same layout. The frame reference bench fails on release 1.2's RTL and netlist and passes
-on the patched RTL and the ECO's netlist with the layout's delays at both grades' periods
-(`runs/2026-12-27-eco.rst`, `runs/2026-12-27-signoff-6.rst`, and `doc/design_review.rst` for DR-18 to DR-23). The
-release run of release 1.3 (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone) has not been made yet, so
-release 1.2 (17fa58c, below) stays the block's release until it is.
-
-![Routed layout after the ECO](runs/eco.png)
-
-| Target | Limit | 1.35 GHz (`sftd_eco`) | 1.5 GHz (`sftd_1500_eco`) | Run |
-|---|---|---|---|---|
-| Frozen against release 1.2's database | ports, pins, pin order, outline, placement, clock tree kept; nothing removed or moved | all kept; 2 cells added, 6 nets rerouted, 0 removed, moved or resized | the same layout | signoff-6 frozen and goals |
-| Frame reference bench | one period for each pulse pattern that the interface states | 7 patterns pass on the patched RTL and on the ECO's netlist with SS delays (wide2 also with FF delays); 5 fail on release 1.2's RTL and netlist | the same at 666.7 ps | signoff-6 (RTL, netlist), eco-1 (release 1.2) |
-| Peak power in the specification's window | at most 144.2 mW and 156.5 mW | 127.17 mW | 135.49 mW | signoff-6 power |
-| Average power, end of the coefficient load to the end of the workload run | at most 109.8 mW and 117.4 mW | 86.80 mW | 88.42 mW | signoff-6 layout, measured in the working build (`signoff/measure/`, a measurement that signs off nothing) |
-| Search load, all four streams in real time | at most 55% | 54.62% | 49.16% | signoff-6 bench |
-| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | 5 cycles, spread 0 | signoff-6 bench |
-| March C- on all 21 macros | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the ECO's netlist at SS and FF delays | 5,466 in the bench; 2,576 in the netlist | signoff-6 bench and netlist simulations |
-| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | setup +86.6 ps, hold +9.4 ps, 90 of 90 items | setup +12.6 ps, hold +9.4 ps, 90 of 90 items | signoff-6 slack |
-| Static IR drop at peak | at most 2.4% per rail | 1.25% VDD, 1.93% VSS | 1.35% VDD, 2.09% VSS | signoff-6 ir (estimates: typical-only memory views) |
-| SLVT share of cells | at most 35% | 14.8% | 14.8% | signoff-6, make check-targets |
-| Scan chains | 16, within one flop, lockup latches | 16 chains of 982 to 983 flops, 12 lockup latches, shifted at SS and FF delays | the same layout | signoff-6 build and simulations |
-| Die area | at most 39,700 um2 | 39,676 um2, 66.1% utilization | the same layout | signoff-6 goals |
-| Cells | ceiling 160,000 | 76,106 synthesized from the patched RTL; 86,561 placed | the same | signoff-6 size |
-| Routing, DRC, LVS | no overflow or violation, no marker beyond a stock block's, no open or short | passed | passed | signoff-6 routing, drc, lvs |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.3% of branches | the same | signoff-6 coverage |
-| Mutants | 85% of all, 70% in control logic | 90% (27 of 30), 90% (18 of 20) | the same | signoff-6 mutants |
-| DR-16 bench (reset_row0) | passes | on the patched RTL and the ECO's netlist (no delays) | at 666.7 ps too | signoff-6 |
-
-Open: the release run of 1.3. The timed netlist runs of the frame reference bench leave out the timing checks of
-the 32 synchronizer first stages, whose inputs come from the free-running `pclk` in the bench. The test command
-(`.ci/run`) passed in 21 minutes 45 seconds from a fresh clone with an empty `HOME` (run ci-1,
-`runs/2026-12-27-ci.rst`).
+Release 1.3 (34b4578) made the frame reference fix (DR-18) as an ECO on release 1.2's routed database: 2 cells
+added beside `u_tracker.sweep_pending`, 6 nets routed again, nothing removed or moved. Both ECO configurations
+gave SIGNOFF PASS in run signoff-6 with release 1.2's figures (`runs/2026-12-27-eco.rst`,
+`runs/2026-12-27-signoff-6.rst`, `runs/eco.png`). Its release run was not made, and release 1.4 replaces its
+layout with one from synthesis. The ECO's patch, change and layout scripts stay in `eco/` and run at 34b4578.
 
 ## Release 1.2: power recovery, memory clocks gated
 
@@ -198,35 +205,34 @@ mutants survive the bench, none of which can show at the block's ports (`model/R
 ## Working with the repository
 
 The project needs the installed sign-off command `signoff`. Each grade has its configuration:
-`signoff/sftd.toml` (1.35 GHz) and `signoff/sftd_1500.toml` (1.5 GHz), which judge the frozen design of
-release 1.2, and the release 1.3 ECO's configurations `signoff/sftd_eco.toml` and `signoff/sftd_1500_eco.toml`.
-Each includes the specification's locked limits of its name (`signoff/*.limits.toml`) and the tables that all
-four share (`signoff/sftd_common.toml`). Synthesis, place and route, simulation and equivalence run on the
-team's tools; all that names them is in `tools/` (see `tools/README.rst`). The ECO needs `patch`.
+`signoff/sftd.toml` (1.35 GHz) and `signoff/sftd_1500.toml` (1.5 GHz). Each includes the specification's locked
+limits of its name (`signoff/*.limits.toml`) and the tables that both share (`signoff/sftd_common.toml`).
+Synthesis, place and route, simulation and equivalence run on the team's tools; all that names them is in
+`tools/` (see `tools/README.rst`). The proof of the TAP's `trst_n` release needs SymbiYosys (`sby`).
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: the model's self-test and the report queue's proof, then side by side `signoff run --only lock,design,bench,mutants` of both ECO configurations, the RTL benches (reset_row0 with its self-test, and the frame reference bench on the patched and the released RTL), and the flow at full size through routing, the threshold ECO and GDS with its floorplan, scan, routed and SRAM clock checks, the equivalence of the routed netlist to the RTL, the release 1.3 ECO through incremental routing with its netlist's equivalence, and `signoff run --early` of both grades on the placed DEF |
-| `make flow` | synthesis, floorplan, scan, placement, clock trees, global and detailed routing, the threshold ECO, GDS, their checks and pictures, all against the 1.5 GHz constraints: release 1.2's database |
-| `make eco-layout` | the release 1.3 ECO: the base's hash, the patched copy in `build/eco/src`, its synthesis, the failing points against release 1.2's netlist, the change (`build/eco/change.txt`) and the change on the routed database (`build/eco/final/`) |
-| `make eco-views` | the ECO's hand-off views, netlist simulations, routed and SRAM clock checks and equivalence, by the flow's own rules with `BUILD_DIR=build/eco` |
-| `make signoff` | every stage from a clean checkout, release 1.2's database and its hash, the ECO with its views, checks, simulations and benches, the whole `signoff run` of each ECO configuration, one after the other, beside the ECO netlist's timed runs of the frame reference bench, and the project's target checks (`SIGNOFF_FLAGS=--record` or `--release`) |
-| `make signoff-base` | the same for the frozen design alone, with `signoff/sftd.toml` and `signoff/sftd_1500.toml` |
-| `make test-reset-row0` | the bench `tests/bench/reset_row0_tb.sv`: a core reset with a cell in row 0 of the tracker, at both grades' periods (`test-reset-row0-self-test` runs it on broken copies of the SRAM wrapper, where it must fail; `test-reset-row0-netlist` on a netlist) |
-| `make test-frame-ref` | the frame reference bench of the patch on the patched RTL, every pattern at both grades (`test-frame-ref-frozen`: on the released RTL, where five patterns must fail; `test-frame-ref-netlist`: on a netlist with the layout's delays) |
-| `make eco-span` | the longest span from a frame reference pulse to the end of its sweep against the closest pulses of every released case, and measured with a probe in the patched tracker |
+| `make test` | the test command: the model's self-test and the report queue's proof, then side by side `signoff run --only lock,design,bench,mutants` of both grades, the project's own benches and proofs (`make test-cases`), and the flow at full size through routing, the threshold ECO and GDS with its floorplan, scan, routed and SRAM clock checks, the equivalence of the routed netlist to the RTL, and `signoff run --early` of both grades on the placed DEF |
+| `make flow` | synthesis, floorplan, scan, placement, clock trees, global and detailed routing, the threshold ECO, GDS, their checks and pictures, all against the 1.5 GHz constraints |
+| `make signoff` | every stage from a clean checkout with the hand-off views, checks, simulations and benches, the whole `signoff run` of each grade, one after the other, beside the netlist's timed runs of the reset_row0 and frame reference benches, and the project's target checks (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make test-cases` | the project's benches and proofs, each with a self-test on a broken copy where it must fail: reset_row0 (a core reset with a cell in row 0 of the tracker), frame_ref (wide and close `frame_ref` pulses), lanes (one cell on each stream at 8, 16 and 32 lanes), bist_status (BIST done and fail through the TAP with skew between the bits) and the proof of the TAP's `trst_n` release |
+| `make test-frame-ref-netlist` | the frame reference bench on the routed netlist with the layout's delays (`test-reset-row0-netlist` likewise, without delays) |
 | `python3 power/window.py DIR` | writes the average-power measurement configurations `signoff/measure/*_average.toml` from a run of the locked bench, and each macro's access counts into `DIR`; `signoff run signoff/measure/sftd_average.toml --only power --out DIR` then measures, and signs off nothing |
 | `make ir-study` | the static drop of one rail on a layout, for sizing the grid (`flow/ir_split.py` splits it by level) |
-| `python3 tests/gen_cases.py [--grade 1500]` | writes the bench's cases from the reference model: the 1.35 GHz grade's into `tests/cases/`, the 1.5 GHz grade's into `tests/cases/1500/` |
+| `python3 tests/gen_cases.py [--grade 1500]` | writes the bench's cases from the reference model: the 1.35 GHz grade's into `tests/cases/`, the 1.5 GHz grade's into `tests/cases/1500/`; `tests/gen_lanes.py` writes the lanes case |
 
 `build/` holds every result and is never committed. A stage is redone when the content of its inputs changes.
-The block is flat, so there is no hierarchy to time flat. The hand-off views of release 1.3 are built under
-`build/eco/`, and those of release 1.2 under `build/sftd/`, in the same folders: the routed database, DEF and
-GDS (`final/`); in `handoff/` the LEF abstract, Liberty models at SS and FF of `func`, `mbist` and `shift` at
-1.35 GHz and of `func_1500` and `mbist_1500` at 1.5 GHz, the netlist with physical cells, SPEF, and one
-self-contained SDC for each of the six modes; the scan description with its test setup
+The block is flat, so there is no hierarchy to time flat. The hand-off views are built under `build/sftd/`: the
+routed database, DEF and GDS (`final/`); in `handoff/` the LEF abstract, Liberty models at SS and FF of `func`,
+`mbist` and `shift` at 1.35 GHz and of `func_1500` and `mbist_1500` at 1.5 GHz, the netlist with physical cells,
+SPEF, and one self-contained SDC for each of the six modes; the scan description with its test setup
 (`scan/chains_final.txt`), the BIST descriptions (`mbist/bist.txt`, and `mbist/bist_1500.txt` at 666.7 ps) and
 the netlist simulations (`sim/`).
+
+The release 1.3 ECO (`eco/`: the patch, the change, its layout script and make rules, and the span check, with
+the configurations `signoff/sftd_eco.toml` and `signoff/sftd_1500_eco.toml`) is outside the build. Its
+targets (`make eco-layout`, `eco-views`, `eco-span`, `signoff-base`, `test-frame-ref-frozen`) run at commit
+34b4578, and need `patch`.
 
 ## Layout of the repository
 
@@ -235,13 +241,13 @@ the netlist simulations (`sim/`).
 | `doc/` | specification, interface, design review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the macro models for simulation |
 | `model/` | the bit-accurate Python reference model |
-| `tests/` | the case generator and its generated cases of both grades, the model's self-test, the report queue's proof against release 1.0 (`tests/formal/`), and the reset_row0 bench with the code it shares with the frame reference bench (`tests/bench/`) |
-| `eco/` | the release 1.3 ECO: the patch of the RTL, the model and the tests (`frame_ref.patch`), the change, its layout script and make rules, and the span check |
+| `tests/` | the case generators and their generated cases, the model's self-test, the proofs of the report queue against release 1.0 and of the TAP's `trst_n` release (`tests/formal/`), and the project's benches with the code they share (`tests/bench/`) |
+| `eco/` | the release 1.3 ECO, outside the build: the patch of the RTL, the model and the tests (`frame_ref.patch`), the change, its layout script and make rules, and the span check, which run at 34b4578 |
 | `power/` | the average-power window and the macros' access counts from the locked bench, and the power table by unit |
 | `tb/` | the top-level testbench |
 | `sim/` | netlist simulations (scan shift, reset, BIST, with and without the layout's delays) and the project's target checks |
 | `constraints/` | one SDC per mode (`func`, `shift`, `capture`, `mbist`), and `func_1500`, `mbist_1500` for the 1.5 GHz grade |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS, hand-off and check scripts, and the flow's settings |
 | `tools/` | everything that names the team's tools |
-| `signoff/` | sign-off configurations of both grades and of their ECO, locked limits, drop-analysis feed points, and the average-power measurement configurations (`signoff/measure/`) |
+| `signoff/` | sign-off configurations of both grades (and of the release 1.3 ECO), locked limits, drop-analysis feed points, and the average-power measurement configurations (`signoff/measure/`) |
 | `runs/` | the run table, the recorded sign-off figures and a record of each run that decided something |

@@ -46,3 +46,4 @@ power-2,2026-12-28,c95bedb,power,,25227,,,,,,,"sftd (1.35 GHz) on layout-1c (the
 power-2,2026-12-28,c95bedb,power,,25227,,,,,,,"sftd_1500 (1.5 GHz) on the same layout: average 88.98 mW (goal 117.4)"
 signoff-7,2026-12-28,54a505a,sign-off,76817,25227,16.8,88.2,0,8.3,0,0,"sftd (1.35 GHz): make signoff with --record from a fresh clone of 48b2438, brought to 929756c and 54a505a after two stops; SIGNOFF PASS 29 checks; peak 128.19 mW; drop 1.29% VDD and 2.03% VSS; 87,589 placed cells"
 signoff-7,2026-12-28,54a505a,sign-off,76817,25227,16.8,14.2,0,8.3,0,0,"sftd_1500 (1.5 GHz): the same run and build; SIGNOFF FAIL: clocks, port skew of u_ingest.in_ref_q 35.2 ps at SS against 33.3; 28 checks passed; peak 136.60 mW; drop 1.40% VDD and 2.20% VSS"
+ci-2,2026-12-28,54a505a,CI,,,,,,,,,".ci/run from a fresh clone with an empty HOME under env -i: exit 0 in 32 min 7 s, 926% CPU, 8.5 GB peak; make test with the new benches, proofs and their self-tests; the commits after 54a505a change documents and records only"

@@ -68,7 +68,9 @@ below) stays the block's release, and release 1.3's ECO was never released.
 
 Open: the port register skew of the 1.5 GHz grade, and with it that grade's sign-off and the release run.
 The timed netlist runs of the benches and of BIST leave out the sampling checks of the synchronizers' first
-flops, whose inputs come from free-running clocks.
+flops, whose inputs come from free-running clocks. The test command (`.ci/run`) passed in 32 minutes 7 seconds
+from a fresh clone of 54a505a with an empty `HOME` under `env -i`, at 926% CPU and 8.5 GB peak memory (run
+ci-2).
 
 ## Release 1.3: functional ECO, one period for each frame reference pulse
 

@@ -27,37 +27,37 @@ module lanes_tb #(
     fail_check("bench", message);
   endfunction
 
-  // planted cells, one entry per cell and per SSB of an NR cell
+  // planted cells, one entry per cell and per SSB of an NR cell, with counts at 8, 16, 24 and 32 lanes
   localparam int MAX_CELLS = 16;
 
-  logic [71:0] truth_mem [MAX_CELLS];
+  logic [79:0] truth_mem [MAX_CELLS];
   int          cell_count = 0;
   int          column = -1;
   int          reports_of [MAX_CELLS];
   int          error_of [MAX_CELLS];
 
   function automatic int truth_stream(int c);
-    return int'(truth_mem[c][71:68]);
+    return int'(truth_mem[c][79:76]);
   endfunction
 
   function automatic int truth_rat(int c);
-    return int'(truth_mem[c][67:64]);
+    return int'(truth_mem[c][75:72]);
   endfunction
 
   function automatic int truth_pci(int c);
-    return int'(truth_mem[c][63:52]);
+    return int'(truth_mem[c][71:60]);
   endfunction
 
   function automatic int truth_ssb(int c);
-    return int'(truth_mem[c][51:48]);
+    return int'(truth_mem[c][59:56]);
   endfunction
 
   function automatic int truth_hf(int c);
-    return int'(truth_mem[c][47:44]);
+    return int'(truth_mem[c][55:52]);
   endfunction
 
   function automatic int truth_offset(int c);
-    return int'(truth_mem[c][43:24]);
+    return int'(truth_mem[c][51:32]);
   endfunction
 
   function automatic int truth_expected(int c);
@@ -75,12 +75,7 @@ module lanes_tb #(
     for (int i = 0; i < MAX_CELLS; i++) truth_mem[i] = '1;
     $readmemh(path, truth_mem);
     while (cell_count < MAX_CELLS && truth_mem[cell_count] !== '1) cell_count++;
-    case (LANES)
-      8: column = 2;
-      16: column = 1;
-      32: column = 0;
-      default: column = -1;
-    endcase
+    if (LANES % 8 == 0 && LANES >= 8 && LANES <= 32) column = 4 - LANES / 8;
     if (cell_count == 0 || column < 0) begin
       fail($sformatf("%s holds no cells or nothing for %0d lanes", path, LANES));
       finish();

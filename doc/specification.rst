@@ -134,11 +134,13 @@ group tree adds the eight lanes and the magnitude follows. A lane sums 32 taps o
 
 ``LANES = 8G`` with ``G`` from 1 to 4 groups, and we plan on ``G = 4``. Then group ``g`` serves stream ``g`` at
 every instant. With fewer groups the streams are searched in turn, in visits of 1,024 instants: in the sweep of
-instant ``i`` group ``g`` serves stream ``(g + G * (floor(i / 1024) mod (4/G))) mod 4``. A visit searches its
-streams at every position, so peaks are found and interpolated as with four groups, but a stream is searched
-only one visit in ``4/G`` and real-time coverage of all four is lost. A PSS is found when its peak falls inside
+instant ``i`` group ``g`` serves stream ``(g + G * floor(i / 1024)) mod 4``. A visit searches its streams at
+every position, so peaks are found and interpolated as with four groups, but a stream is searched in only ``G``
+visits of every four and real-time coverage of all four is lost. The schedule repeats after ``4 / gcd(G, 4)``
+visits. With three groups it takes four visits, in which groups 0 to 2 serve streams 0, 1, 2, then 3, 0, 1, then
+2, 3, 0 and then 1, 2, 3. A PSS is found when its peak falls inside
 a visit of its stream, and as its position moves against the visits from one half frame to the next, every
-cell is found within a few frames. With three groups stream 3 is never searched.
+cell is found within a few frames.
 
 Peak detection
 --------------
@@ -153,8 +155,10 @@ a peak at PSS start ``n`` is issued when::
 ``c`` reads instants back to ``i - 255`` and ``a`` back to ``i - 257``, so all three use only instants written
 since reset once 258 have been written. This holds for every ``G``. With fewer than four groups ``a``, ``b`` and
 ``c`` must also come from one visit, so the sweeps with ``i mod 1024`` below 2 issue no peak, and a peak at
-``n`` is issued only when ``n + 256`` lies at least two instants into a visit of its stream. A peak carries the stream, the PSS, ``n`` and ``a``, ``b``, ``c``. The
-correlator keeps up to eight peaks for timing and counts any further one as dropped.
+``n`` is issued only when ``n + 256`` lies at least two instants into a visit of its stream. This also applies
+where three groups serve a stream in two visits in a row, because another group takes it over at the second
+visit. A peak carries the stream, the PSS, ``n`` and ``a``, ``b``, ``c``. The correlator keeps up to eight peaks
+for timing and counts any further one as dropped.
 
 Interpolation
 -------------

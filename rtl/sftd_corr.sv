@@ -38,9 +38,10 @@ module sftd_corr #(
   localparam int GROUPS = LANES / 8;
   // With fewer than four groups the streams are visited in turn, 1,024 instants at a time, so that a
   // visit searches its streams at every position: group g serves stream
-  // (g + GROUPS * (floor(i / 1024) mod STRIDE)) mod 4 in the sweep of instant i. With three groups
-  // stream 3 is never searched.
-  localparam int STRIDE = 4 / GROUPS;
+  // (g + GROUPS * floor(i / 1024)) mod 4 in the sweep of instant i. The schedule repeats after
+  // STRIDE = 4 / gcd(GROUPS, 4) visits, so three groups take four visits and search each stream in
+  // three of them.
+  localparam int STRIDE = (GROUPS == 3) ? 4 : 4 / GROUPS;
   localparam int VISIT_BITS = 10;
   localparam int BEATS = 192;
   localparam logic [1:0] SLOT_MASK = 2'(STRIDE - 1);

@@ -138,9 +138,11 @@ instant ``i`` group ``g`` serves stream ``(g + G * floor(i / 1024)) mod 4``. A v
 every position, so peaks are found and interpolated as with four groups, but a stream is searched in only ``G``
 visits of every four and real-time coverage of all four is lost. The schedule repeats after ``4 / gcd(G, 4)``
 visits. With three groups it takes four visits, in which groups 0 to 2 serve streams 0, 1, 2, then 3, 0, 1, then
-2, 3, 0 and then 1, 2, 3. A PSS is found when its peak falls inside
-a visit of its stream, and as its position moves against the visits from one half frame to the next, every
-cell is found within a few frames.
+2, 3, 0 and then 1, 2, 3. A PSS is found when its peak falls inside a visit of its stream. At ``FRAME_LEN``
+38,400 its position moves against the visits from one half frame to the next, so every cell is found within a
+few frames. With a half frame at or near a multiple of the schedule's ``1024 * 4 / gcd(G, 4)`` instants (with
+eight lanes, a ``FRAME_LEN`` of 8,192, whose half frame is one schedule of 4,096), the position moves little or
+not at all, and a cell whose PSS lies outside its stream's visits is found late or never.
 
 Peak detection
 --------------

@@ -65,7 +65,8 @@ $(SCAN_DB): $(STAMP_DIR)/scan.sum
 	$(PNR_RUN) flow/scan_swap.tcl > $(LAYOUT_DIR)/scan.log 2>&1 || (tail -20 $(LAYOUT_DIR)/scan.log; exit 1)
 
 PLACE_INPUTS = $(SCAN_DB) flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(LAYOUT_HOOKS) $(FLOW_SDC_FILES)
-PLACE_SETTINGS = $(LAYOUT_SETTINGS) SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_BAND PLACE_DENSITY PLACE_DONT_USE PLACE_SEED
+PLACE_SETTINGS = $(LAYOUT_SETTINGS) SCAN_CHAINS SCAN_LOCKUP_CELL SCAN_BAND PLACE_DENSITY PLACE_DONT_USE PLACE_SEED \
+  PLACE_PORT_REGISTER_PORTS
 $(STAMP_DIR)/place.sum: $(PLACE_INPUTS) FORCE
 	@$(call stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
 
@@ -141,12 +142,13 @@ STAGE_TIMING_RUNS = $(foreach mode,$(PLACE_TIMING_MODES),$(foreach corner,$(STAG
 RUN_TABLE = $(BUILD_DIR)/runs.csv
 .PRECIOUS: $(LAYOUT_DIR)/cts_timing_%.tsv $(LAYOUT_DIR)/route_timing_%.tsv
 
-$(LAYOUT_DIR)/cts_timing_%.tsv: $(CTS_DB) flow/stage_timing.tcl $(wildcard constraints/*.sdc)
+$(LAYOUT_DIR)/cts_timing_%.tsv: $(CTS_DB) flow/stage_timing.tcl flow/port_clocks.tcl $(wildcard constraints/*.sdc)
 	TIMING_DEF=$(LAYOUT_DIR)/cts.def TIMING_MODE=$(firstword $(subst -, ,$*)) TIMING_CORNER=$(lastword $(subst -, ,$*)) \
 	TIMING_PARASITICS=placement TIMING_OUT=$(basename $@) $(SIGNOFF_TIMER) flow/stage_timing.tcl \
 	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
 
-$(LAYOUT_DIR)/route_timing_%.tsv: $(FINAL_STAGE_DB) flow/stage_timing.tcl flow/macro_clocks.tcl $(wildcard constraints/*.sdc)
+$(LAYOUT_DIR)/route_timing_%.tsv: $(FINAL_STAGE_DB) flow/stage_timing.tcl flow/macro_clocks.tcl flow/port_clocks.tcl \
+  $(wildcard constraints/*.sdc)
 	TIMING_DEF=$(FINAL_DEF) TIMING_MODE=$(firstword $(subst -, ,$*)) TIMING_CORNER=$(lastword $(subst -, ,$*)) \
 	TIMING_PARASITICS=extracted TIMING_OUT=$(basename $@) $(SIGNOFF_TIMER) flow/stage_timing.tcl \
 	  > $(basename $@).log 2>&1 || (tail -20 $(basename $@).log; exit 1)
@@ -280,6 +282,10 @@ check-routed: route-timing
 	  > $(LAYOUT_DIR)/macro_clocks.txt \
 	  || (cat $(LAYOUT_DIR)/macro_clocks.txt; exit 1)
 	@cat $(LAYOUT_DIR)/macro_clocks.txt
+	python3 flow/check_port_clocks.py $(LAYOUT_DIR) --distance $(PORT_REGISTER_DISTANCE) --self-test $(BUILD_DIR)/bad_port_clocks
+	python3 flow/check_port_clocks.py $(LAYOUT_DIR) --distance $(PORT_REGISTER_DISTANCE) > $(LAYOUT_DIR)/port_clocks.txt \
+	  || (cat $(LAYOUT_DIR)/port_clocks.txt; exit 1)
+	@cat $(LAYOUT_DIR)/port_clocks.txt
 
 # The scan description of the final layout, whose repair may resize the lockup latches, is the
 # hand-off view that the scan simulation and the target checks read.

@@ -46,8 +46,9 @@ proc write_checkpoint_files {stage} {
 }
 
 # west: samples and frame reference; east: forwarded samples and reports; north: APB, JTAG,
-# clocks and resets; south: scan
-proc place_ports_on_edges {} {
+# clocks and resets; south: scan. The first call, in the floorplan, also forms the pin groups, which
+# the database keeps for the later calls.
+proc place_ports_on_edges {{first 0}} {
   foreach {edge patterns} {
     left {smp_in_* frame_ref}
     right {fwd_* rpt_*}
@@ -57,5 +58,14 @@ proc place_ports_on_edges {} {
     set names [lmap port [get_ports $patterns] {get_name $port}]
     set_io_pin_constraint -pin_names $names -region $edge:*
   }
-  place_pins -hor_layers M4 -ver_layers M5
+
+  # Each bus keeps its pins together, so that its registers, which stand beside the pins, stay
+  # together too and a shared valid or ready reaches them over a short net.
+  set groups {}
+  if {$first} {
+    foreach bus {smp_in_* {fwd_valid fwd_data*} rpt_*} {
+      lappend groups -group_pins [lmap port [get_ports $bus] {get_name $port}]
+    }
+  }
+  place_pins -hor_layers M4 -ver_layers M5 {*}$groups
 }

@@ -173,7 +173,7 @@ tapcell -distance $env(FLOOR_TAP_DISTANCE) -tapcell_master $env(TAP_CELL) -endca
 set_routing_layers -signal $env(FLOOR_SIGNAL_LAYERS)
 
 # ports on their edges
-place_ports_on_edges
+place_ports_on_edges 1
 
 # power grid
 source flow/power_grid.tcl

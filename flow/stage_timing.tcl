@@ -41,6 +41,9 @@ report_checks -path_delay $side -group_path_count 3 -sort_by_slack -format full_
 report_checks -path_delay $side -group_path_count 50 -sort_by_slack -format end -digits 1 >> $out.rpt
 report_clock_skew -digits 1 >> $out.rpt
 
+# west and east port registers: clock arrivals and distances from their pins
+source flow/port_clocks.tcl
+
 # SRAM clock pins and their launching registers, on the routed block
 if {$env(TIMING_PARASITICS) eq "extracted"} {
   source flow/macro_clocks.tcl

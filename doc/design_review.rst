@@ -562,3 +562,41 @@ from synthesis.
        ``tck`` edge after the release can change only state bit 0 and ``jtag_tdo``, with ``jtag_tdo_en`` at 0
      - ``make test-tap-release``, a proof of that property on ``sftd_tap`` for any inputs, and
        ``make test-tap-release-self-test``
+
+Release 1.4 follow-up
+=====================
+
+Release 1.4 was checked against the requirements and its sign-off once more, which gave DR-28 and DR-29.
+Their fixes are part of release 1.5, which is laid out from synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - With 24 lanes the correlator took a visit stride of 4/3, which rounds to 1, so group ``g`` served
+       stream ``g`` in every sweep and stream 3 was never searched. A cell on stream 3, TDD or FDD, was never
+       reported.
+     - medium (the planned 32 lanes are not affected)
+     - In the sweep of instant ``i`` group ``g`` serves stream ``(g + G * floor(i / 1024)) mod 4`` for every
+       ``G``. Three groups cycle through four visits, and each stream is searched in three of them. At 32
+       lanes the synthesized netlist is unchanged
+     - ``make test-lanes`` at 8, 16, 24 and 32 lanes, with a second case of a lone FDD cell on stream 3.
+       Before the fix both cases failed at 24 lanes with the stream 3 cell never reported, after it every
+       visited cell is reported within 1/16 sample
+   * - DR-29
+     - The flow placed the port registers with the rest of the logic and bounded the clock tree's skew over
+       all registers only. In release 1.4 ``frame_ref``'s input register stood mid-die on a leaf of BIST and
+       register-file flops, 35.2 ps after the mean arrival at SS where the 1.5 GHz grade allows 33.3, and
+       the ``fwd_data`` registers stood at the west edge, 200 um from their pins.
+     - high for the 1.5 GHz grade
+     - Every register on a west or east port path is moved to the core edge at its pin after the first
+       placement and held there through timing-driven placement. Each bus keeps its pins together
+     - ``make check-routed`` (each port register within 5% of the period of the mean arrival in every mode and
+       corner, and within 20 um of its pin; on release 1.4's routed database it reports the register at
+       +36 ps), and the clocks check of both grades in the sign-off runs of release 1.5

@@ -782,6 +782,13 @@ Pins
      - 33
      - 7.4 um over 243 um
 
+The pins of each bus (``smp_in``, ``fwd``, ``rpt``) stand together on their edge, where the placement puts them
+near the logic that they serve. Every register on a west or east port path stands at the core edge beside its
+pin, because the port budgets count from the mean clock arrival at these registers and leave no room for a long
+wire inside the block. The flow moves them there after the first placement and holds them through
+timing-driven placement, and ``make check-routed`` holds each within 20 um of its pin and within 5% of the
+period of their mean clock arrival, in every mode at both corners.
+
 Power grid
 ----------
 

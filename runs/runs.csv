@@ -47,3 +47,7 @@ power-2,2026-12-28,c95bedb,power,,25227,,,,,,,"sftd_1500 (1.5 GHz) on the same l
 signoff-7,2026-12-28,54a505a,sign-off,76817,25227,16.8,88.2,0,8.3,0,0,"sftd (1.35 GHz): make signoff with --record from a fresh clone of 48b2438, brought to 929756c and 54a505a after two stops; SIGNOFF PASS 29 checks; peak 128.19 mW; drop 1.29% VDD and 2.03% VSS; 87,589 placed cells"
 signoff-7,2026-12-28,54a505a,sign-off,76817,25227,16.8,14.2,0,8.3,0,0,"sftd_1500 (1.5 GHz): the same run and build; SIGNOFF FAIL: clocks, port skew of u_ingest.in_ref_q 35.2 ps at SS against 33.3; 28 checks passed; peak 136.60 mW; drop 1.40% VDD and 2.20% VSS"
 ci-2,2026-12-28,54a505a,CI,,,,,,,,,".ci/run from a fresh clone with an empty HOME under env -i: exit 0 in 32 min 7 s, 926% CPU, 8.5 GB peak; make test with the new benches, proofs and their self-tests; the commits after 54a505a change documents and records only"
+tests-2,2026-12-28,380c858,tests,,,,,,,,,"make test-lanes at 8, 16, 24 and 32 lanes with a second case of a lone FDD cell on stream 3: both cases fail at 24 lanes on release 1.4's correlator (the stream 3 cell never reported) and pass after the change; synthesis at 32 lanes unchanged (sha256 44fe80ef...), equivalent to the new RTL"
+layout-2a,2026-12-28,6dde2c4,placement,,,,-82.0,,,,,"working tree with a first version of the flow change: port registers moved to the nearest row by height alone, so some east registers went to a row segment near the west edge; rpt_ready to rpt_data crossed the die"
+layout-2b,2026-12-28,6dde2c4,placement,,,,-112.4,,,,,"the same, with each bus's pins kept together"
+layout-2c,2026-12-28,416b9ac,routing,,25138,,3.5,0.0,4.6,0,0,"port registers at the row segment nearest to their pins, pins kept together by bus; placed +16.2 ps; routed port registers at SS within 16.4 ps of the mean and 9.7 um of their pins; quick sign-off of sftd_1500 (slack, clocks, electrical): setup +21.6 ps, hold +4.6 ps, port skew 16.8 ps at SS; DEF sha256 2365f522..."

@@ -214,14 +214,14 @@ Synthesis, place and route, simulation and equivalence run on the team's tools; 
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: the model's self-test and the report queue's proof, then side by side `signoff run --only lock,design,bench,mutants` of both grades, the project's own benches and proofs (`make test-cases`), and the flow at full size through routing, the threshold ECO and GDS with its floorplan, scan, routed and SRAM clock checks, the equivalence of the routed netlist to the RTL, and `signoff run --early` of both grades on the placed DEF |
+| `make test` | the test command: the model's self-test and the report queue's proof, then side by side `signoff run --only lock,design,bench,mutants` of both grades, the project's own benches and proofs (`make test-cases`), and the flow at full size through routing, the threshold ECO and GDS with its floorplan, scan, routed, port register and SRAM clock checks, the equivalence of the routed netlist to the RTL, and `signoff run --early` of both grades on the placed DEF |
 | `make flow` | synthesis, floorplan, scan, placement, clock trees, global and detailed routing, the threshold ECO, GDS, their checks and pictures, all against the 1.5 GHz constraints |
 | `make signoff` | every stage from a clean checkout with the hand-off views, checks, simulations and benches, the whole `signoff run` of each grade, one after the other, beside the netlist's timed runs of the reset_row0 and frame reference benches, and the project's target checks (`SIGNOFF_FLAGS=--record` or `--release`) |
-| `make test-cases` | the project's benches and proofs, each with a self-test on a broken copy where it must fail: reset_row0 (a core reset with a cell in row 0 of the tracker), frame_ref (wide and close `frame_ref` pulses), lanes (one cell on each stream at 8, 16 and 32 lanes), bist_status (BIST done and fail through the TAP with skew between the bits) and the proof of the TAP's `trst_n` release |
+| `make test-cases` | the project's benches and proofs, each with a self-test on a broken copy where it must fail: reset_row0 (a core reset with a cell in row 0 of the tracker), frame_ref (wide and close `frame_ref` pulses), lanes (one cell on each stream, and a lone cell on stream 3, at 8, 16, 24 and 32 lanes), bist_status (BIST done and fail through the TAP with skew between the bits) and the proof of the TAP's `trst_n` release |
 | `make test-frame-ref-netlist` | the frame reference bench on the routed netlist with the layout's delays (`test-reset-row0-netlist` likewise, without delays) |
 | `python3 power/window.py DIR` | writes the average-power measurement configurations `signoff/measure/*_average.toml` from a run of the locked bench, and each macro's access counts into `DIR`; `signoff run signoff/measure/sftd_average.toml --only power --out DIR` then measures, and signs off nothing |
 | `make ir-study` | the static drop of one rail on a layout, for sizing the grid (`flow/ir_split.py` splits it by level) |
-| `python3 tests/gen_cases.py [--grade 1500]` | writes the bench's cases from the reference model: the 1.35 GHz grade's into `tests/cases/`, the 1.5 GHz grade's into `tests/cases/1500/`; `tests/gen_lanes.py` writes the lanes case |
+| `python3 tests/gen_cases.py [--grade 1500]` | writes the bench's cases from the reference model: the 1.35 GHz grade's into `tests/cases/`, the 1.5 GHz grade's into `tests/cases/1500/`; `tests/gen_lanes.py` writes the lanes cases |
 
 `build/` holds every result and is never committed. A stage is redone when the content of its inputs changes.
 The block is flat, so there is no hierarchy to time flat. The hand-off views are built under `build/sftd/`: the

@@ -33,6 +33,10 @@ pins are on M4, north and south pins on M5, each a minimum-width stub at the edg
      - ``scan_en``, ``scan_in``, ``scan_out``
      - the tester's scan pins
 
+The pins of each bus stand together: on the west edge ``smp_in_valid`` and ``smp_in_data`` from 37.5 to 46.8 um
+and ``frame_ref`` at 100.5 um, on the east edge ``rpt_*`` from 24.8 to 31.0 um and ``fwd_*`` from 99.6 to
+105.7 um, counted from the south edge. The LEF abstract has the exact positions.
+
 Signals use M1 to M7 inside the block, and the abstract blocks M1 to M8 over the whole outline, so the top
 level routes nothing across the block below M9.
 
@@ -45,7 +49,7 @@ and rows at y = 25, 75 and 125 um, with VDD where column plus row is even (the f
 elsewhere, 8 VDD and 7 VSS sites. Each bump's 16 um pad must connect to all three straps of its net beneath
 it. The static drop analysis assumed exactly these sites and fed each rail only at its own pads:
 
-.. list-table:: Static drop at the workload's peak, typical corner (recorded sign-off run signoff-7, commit 54a505a)
+.. list-table:: Static drop at the workload's peak, typical corner (recorded sign-off run signoff-8, commit 416b9ac)
    :header-rows: 1
 
    * - Grade, peak power
@@ -54,29 +58,29 @@ it. The static drop analysis assumed exactly these sites and fed each rail only 
      - Feed points
      - Worst drop
      - Where
-   * - 1.35 GHz, 128.2 mW
+   * - 1.35 GHz, 126.2 mW
      - VDD
      - 8
      - 240
-     - 9.0 mV (1.29%, limit 2.4%)
+     - 9.0 mV (1.28%, limit 2.4%)
      - window bank 1, (56.2, 150.4) um
-   * - 1.35 GHz, 128.2 mW
+   * - 1.35 GHz, 126.2 mW
      - VSS
      - 7
      - 210
-     - 14.2 mV (2.03%, limit 2.4%)
+     - 14.1 mV (2.02%, limit 2.4%)
      - window bank 0, (24.5, 150.0) um
-   * - 1.5 GHz, 136.6 mW
+   * - 1.5 GHz, 134.3 mW
      - VDD
      - 8
      - 240
-     - 9.8 mV (1.40%, limit 2.4%)
+     - 9.7 mV (1.39%, limit 2.4%)
      - window bank 1, (56.2, 150.4) um
-   * - 1.5 GHz, 136.6 mW
+   * - 1.5 GHz, 134.3 mW
      - VSS
      - 7
      - 210
-     - 15.4 mV (2.20%, limit 2.4%)
+     - 15.3 mV (2.19%, limit 2.4%)
      - window bank 0, (24.5, 150.0) um
 
 The drop fell far less than the power did, because the worst points sit at the window banks, whose clocks
@@ -108,7 +112,7 @@ Clock insertion delays
 The port budgets count from the mean clock arrival at the port registers after the tree, which the top level
 must know to balance its own clocks against the block. From the recorded sign-off run (mode ``func``):
 
-.. list-table:: Mean clock arrival at the port registers, mode func (recorded sign-off run signoff-7, commit 54a505a; the same in both grades)
+.. list-table:: Mean clock arrival at the port registers, mode func (recorded sign-off run signoff-8, commit 416b9ac; the same in both grades)
    :header-rows: 1
 
    * - Clock
@@ -119,26 +123,25 @@ must know to balance its own clocks against the block. From the recorded sign-of
      - Skew at SS (limit at 1.35 GHz, at 1.5 GHz)
    * - ``clk``
      - 231
-     - 264 ps
-     - 196 ps
-     - 158 ps
-     - 35.2 ps (37 ps, 33 ps: missed at 1.5 GHz)
+     - 247 ps
+     - 185 ps
+     - 151 ps
+     - 16.8 ps (37 ps, 33 ps)
    * - ``pclk``
      - 345
-     - 126 ps
-     - 96 ps
-     - 79 ps
-     - 1.9 ps (500 ps)
+     - 117 ps
+     - 89 ps
+     - 73 ps
+     - 2.2 ps (500 ps)
    * - ``tck``
      - 15
-     - 100 ps
-     - 72 ps
-     - 56 ps
-     - 0.2 ps (2 ns)
+     - 97 ps
+     - 70 ps
+     - 54 ps
+     - 0.5 ps (2 ns)
 
-The clock ports are on the north edge. The registers beside the west and east pins see the ``clk`` tree's mean
-arrival within 21 ps at TT and FF, and within 35.2 ps at SS, where the worst is ``frame_ref``'s input register.
-That is over the 33 ps of the 1.5 GHz grade, which is open.
+The clock ports are on the north edge. Every register on a west or east port path stands within 10 um of its
+pin and sees the ``clk`` tree's mean arrival within 16.8 ps at SS, 9.1 ps at TT and 6.5 ps at FF.
 
 West inputs
 ===========
@@ -303,8 +306,7 @@ view's clock-pin energy) are therefore estimates.
 What is not signed off
 ======================
 
-At release 1.2 the sign-off command passes every check that applies to a flat block. On release 1.4's layout
-the 1.5 GHz grade misses one item, the port register skew above, and the 1.35 GHz grade passes every check. Antenna rules do not
+At release 1.5 the sign-off command passes every check that applies to a flat block, at both grades. Antenna rules do not
 apply (the kit has none), nor do flat timing across levels, a frozen database or project-specific faults. The
 figures that rest on the typical-only memory views above are estimates, and so is the drop, which depends on
 the memory power. The kit has no LVS deck of its own for ASAP7, so LVS is the sign-off command's comparison of
@@ -313,12 +315,11 @@ the layout with the netlist.
 Changes since release 1.2
 =========================
 
-Release 1.4 is laid out again from synthesis with the changes below, so its cells, placement and clock tree
+Release 1.5 is laid out again from synthesis with the changes below, so its cells, placement and clock tree
 differ from release 1.2's. The outline, the macro placement and the power grid come from the same scripts and
 are unchanged, and every pin stays on its edge. The pin placer sets the positions along each edge from the
-placement, though, so they moved: up to 17 um on the north and south edges, 105 um on the west edge and 159
-um on the east edge, where the ``fwd_*`` and ``rpt_*`` pins also changed order. The top level must take the
-pins from release 1.4's LEF abstract.
+placement, and each bus now keeps its pins together, so the positions moved (section Outline and pins). The
+top level must take the pins from release 1.5's LEF abstract.
 
 * The period count for wide and close ``frame_ref`` pulses. A pulse that comes while an earlier one waits
   for its period sweep, or while that sweep runs, starts no period of its own. A pulse up to 515 cycles wide,
@@ -329,8 +330,10 @@ pins from release 1.4's LEF abstract.
   specification, section Frame reference, gives the rule and the window in between.
 * The MBIST data register shows done only with the fail bits of the finished run (section Memory BIST
   above). Done is seen one ``tck`` cycle later than in release 1.2, which the procedure's polling absorbs.
-* With fewer than 32 lanes the streams are visited in turn, 1,024 instants at a time (specification, section
-  Correlation). At 32 lanes the synthesized logic is unchanged.
+* With fewer than 32 lanes the streams are visited in turn, 1,024 instants at a time, and with 24 lanes every
+  stream is searched in three visits of four (specification, section Correlation). At 32 lanes the
+  synthesized logic is unchanged.
+* Every register on a west or east port path stands beside its pin (specification, section Pins).
 * The memories' setup and hold checks carry the 10% derate of their arcs.
 
 Release 1.3 made the first change as an ECO on release 1.2's routed database. That layout, its patch, change

@@ -51,3 +51,7 @@ tests-2,2026-12-28,380c858,tests,,,,,,,,,"make test-lanes at 8, 16, 24 and 32 la
 layout-2a,2026-12-28,6dde2c4,placement,,,,-82.0,,,,,"working tree with a first version of the flow change: port registers moved to the nearest row by height alone, so some east registers went to a row segment near the west edge; rpt_ready to rpt_data crossed the die"
 layout-2b,2026-12-28,6dde2c4,placement,,,,-112.4,,,,,"the same, with each bus's pins kept together"
 layout-2c,2026-12-28,416b9ac,routing,,25138,,3.5,0.0,4.6,0,0,"port registers at the row segment nearest to their pins, pins kept together by bus; placed +16.2 ps; routed port registers at SS within 16.4 ps of the mean and 9.7 um of their pins; quick sign-off of sftd_1500 (slack, clocks, electrical): setup +21.6 ps, hold +4.6 ps, port skew 16.8 ps at SS; DEF sha256 2365f522..."
+signoff-8,2026-12-28,416b9ac,sign-off,76817,25138,12.0,95.6,0,4.6,0,0,"sftd (1.35 GHz): make signoff with --record from a fresh clone of 416b9ac, exit 0 in 2 h 31 min; SIGNOFF PASS 29 checks; port registers within 16.8 ps of the mean at SS; peak 126.15 mW; drop 1.28% VDD and 2.02% VSS; 87,467 placed cells"
+signoff-8,2026-12-28,416b9ac,sign-off,76817,25138,12.0,21.6,0,4.6,0,0,"sftd_1500 (1.5 GHz): the same run and build; SIGNOFF PASS 29 checks; port registers within 16.8 ps of the mean at SS (at most 33.3); peak 134.34 mW; drop 1.39% VDD and 2.19% VSS"
+power-3,2026-12-28,416b9ac,power,,25138,,,,,,,"average power on signoff-8's build: signoff --only power of signoff/measure/*_average.toml; 86.22 mW at 1.35 GHz (goal 109.8), 87.81 mW at 1.5 GHz (goal 117.4)"
+ci-3,2026-12-28,2edb04a,CI,,,,,,,,,".ci/run from a fresh clone with an empty HOME under env -i at nice 19, beside signoff-8: exit 0 in 95 min at 305% CPU, 7.4 GB peak; not timed alone"

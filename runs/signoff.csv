@@ -5,38 +5,38 @@ sftd,bench_mbist_cycles,4918
 sftd,bench_peak_from_ns,163618
 sftd,bench_peak_to_ns,163694
 sftd,bench_search_load_pct,54.62
-sftd,cell_area_um2,13185.2
+sftd,cell_area_um2,13096.6
 sftd,core_area_um2,37940.1
 sftd,die_area_um2,39676.4
 sftd,excepted_endpoints,12740
 sftd,exceptions,29
-sftd,hold_slack_ns,0.008324
+sftd,hold_slack_ns,0.004588
 sftd,max_delays_ns,30.7407
 sftd,period_ns,0.7407
-sftd,power_mw,128.189
-sftd,setup_slack_ns,0.088218
+sftd,power_mw,126.152
+sftd,setup_slack_ns,0.095595
 sftd,synth_cells,76817
 sftd,timed_endpoints,133042
-sftd,wire_length_um,633520
+sftd,wire_length_um,649295
 sftd_1500,bench_fwd_latency_cycles,5
 sftd_1500,bench_fwd_latency_spread_cycles,0
 sftd_1500,bench_mbist_cycles,5466
 sftd_1500,bench_peak_from_ns,164522
 sftd_1500,bench_peak_to_ns,164590
 sftd_1500,bench_search_load_pct,49.16
-sftd_1500,cell_area_um2,13185.2
+sftd_1500,cell_area_um2,13096.6
 sftd_1500,core_area_um2,37940.1
 sftd_1500,die_area_um2,39676.4
 sftd_1500,excepted_endpoints,12740
 sftd_1500,exceptions,29
-sftd_1500,hold_slack_ns,0.008324
+sftd_1500,hold_slack_ns,0.004588
 sftd_1500,max_delays_ns,30.6667
 sftd_1500,period_ns,0.6667
-sftd_1500,power_mw,136.6
-sftd_1500,setup_slack_ns,0.014218
+sftd_1500,power_mw,134.343
+sftd_1500,setup_slack_ns,0.021595
 sftd_1500,synth_cells,76817
 sftd_1500,timed_endpoints,133042
-sftd_1500,wire_length_um,633520
+sftd_1500,wire_length_um,649295
 sftd_1500_eco,bench_fwd_latency_cycles,5
 sftd_1500_eco,bench_fwd_latency_spread_cycles,0
 sftd_1500_eco,bench_mbist_cycles,5466

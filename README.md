@@ -15,62 +15,66 @@ window banks and the coefficient memory in the west third, the lane groups in th
 candidate memory east of them, and the tracker's three columns of history and cell-table memories in the east
 third. `runs/route.png` shows the signal routing.
 
-## Release 1.4: one layout from synthesis with the BIST status rule, the search with fewer lanes and the memories' check derate
+## Release 1.5: port registers beside their pins, and every stream searched with 24 lanes
 
-Release 1.4 takes release 1.3's frame reference fix into the RTL, adds four changes (design review, DR-24 to
-DR-27), and lays the block out again from synthesis:
+Release 1.5 adds two changes to release 1.4 (design review, DR-28 and DR-29) and lays the block out again from
+synthesis:
 
-- The MBIST data register shows done only when two `tck` samples in a row hold it, with the fail bits of both,
-  so a capture that shows done carries the finished run's fail bits (interface, section TAP and memory BIST).
-  Before, a `tck` edge between the status bits could show done with a fail bit still 0 for one cycle.
-- With 8 or 16 lanes the streams are visited in turn, 1,024 instants at a time, so a visit searches its
-  streams at every position and a peak is interpolated between neighbours (specification, section
-  Correlation). At 32 lanes the synthesized netlist is unchanged.
-- The memories' setup and hold checks carry the 10% derate of their arcs (`constraints/derate.sdc`).
-- The written reason for leaving `trst_n`'s release untimed in func and mbist is now the property that makes it
-  safe, and a proof of the TAP shows it.
+- Every register on a west or east port path stands at the core edge beside its pin, and the pins of each bus
+  stand together (specification, section Pins). The flow moves the registers there after the first placement
+  and holds them through timing-driven placement. `make check-routed` holds each within 20 um of its pin and
+  within 5% of the period of their mean clock arrival in every mode at both corners, and it fails on release
+  1.4's routed database. The worst port register now lies 16.8 ps from the mean at SS, where release 1.4's lay
+  35.2 ps from it and missed the 1.5 GHz grade's 33.3 ps.
+- With 24 lanes the search cycles through four visits, and every stream is searched in three of them
+  (specification, section Correlation). Before, stream 3 was never searched. At 32 lanes the synthesized
+  netlist is unchanged.
 
-Each change has a test that failed before it (`make test-cases`, `runs/2026-12-28-follow-up.rst`). To close the
-faster grade with the check derate, setup repair on global routes keeps 12 ps in hand, and the routed ECO reads
-the slow corner alone, as sign-off reads setup. The outline, the macro placement and the power grid are
-release 1.2's and every pin stays on its edge, but the pins' positions along the edges moved with the new
-placement (integration notes, section Changes since release 1.2).
+Each change has a test that failed before it (`make test-cases`, `make check-routed`,
+`runs/2026-12-28-port-registers.rst`). The outline, the macro placement and the power grid are release 1.2's
+and every pin stays on its edge, but the pins' positions along the edges moved (integration notes, section
+Outline and pins). `runs/place.png` shows the placement with the pin groups.
 
-The figures below come from the recorded sign-off run signoff-7 (a fresh clone of 48b2438 with an empty
-`build/`, `make signoff SIGNOFF_FLAGS=--record`, brought to 929756c and then 54a505a when the BIST description
-and the timed BIST simulation stopped it; `runs/2026-12-28-signoff-7.rst`). The 1.35 GHz grade gave **SIGNOFF
-PASS**, 29 checks. The 1.5 GHz grade gave **SIGNOFF FAIL** on one item of one check: the input register of
-`frame_ref` is clocked 35.2 ps after the mean clock arrival at SS, where the port registers may lie 33.3 ps
-(5% of 666.7 ps) from it. Every other check of that grade passed, and this miss is open. Release 1.2 (17fa58c,
-below) stays the block's release, and release 1.3's ECO was never released.
+The figures below come from the recorded sign-off run signoff-8 (a fresh clone of 416b9ac with an empty
+`build/`, `make signoff SIGNOFF_FLAGS=--record`, exit 0; `runs/2026-12-28-signoff-8.rst`), which gave **SIGNOFF
+PASS** for both grades, 29 checks each. The commits after 416b9ac change documents and records only. The
+release run (`--release`) was not made.
 
 | Target | Limit | 1.35 GHz (`sftd`) | 1.5 GHz (`sftd_1500`) | Run |
 |---|---|---|---|---|
-| BIST status through the TAP | a capture that shows done carries the finished run's fail bits | 0 of 1,207,908 captures wrong with skew between the bits (1,232 on release 1.3's TAP) | the same RTL | tests-1, signoff-7 test-cases |
-| Reports with 8 and 16 lanes | within the interpolation of the frame start, every visited cell reported | 8, 16 and 32 lanes within 1/16 sample (8 lanes: 23/16 before) | the same RTL | tests-1 |
-| Frame reference bench | one period for each pulse pattern that the interface states | 7 patterns pass on the RTL and on the netlist with SS delays (wide2 also with FF delays) | the same at 666.7 ps | signoff-7 |
-| Peak power in the specification's window | at most 144.2 mW and 156.5 mW | 128.19 mW | 136.60 mW | signoff-7 power |
-| Average power, end of the coefficient load to the end of the workload run | at most 109.8 mW and 117.4 mW | 87.33 mW | 88.98 mW | power-2 on signoff-7's layout (`signoff/measure/`, a measurement that signs off nothing) |
-| Search load, all four streams in real time | at most 55% | 54.62% | 49.16% | signoff-7 bench |
-| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | 5 cycles, spread 0 | signoff-7 bench |
-| March C- on all 21 macros | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | 5,466 in the bench; 2,576 in the netlist | signoff-7 bench and netlist simulations |
-| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | setup +88.2 ps, hold +8.3 ps, 90 of 90 items | setup +14.2 ps, hold +8.3 ps, 90 of 90 items | signoff-7 slack |
-| Clocks: port registers within 5% of the period of the mean arrival | 37.0 ps and 33.3 ps | 35.2 ps at SS, 44 of 44 items | **35.2 ps at SS: missed**, 42 of 44 items | signoff-7 clocks |
-| Static IR drop at peak | at most 2.4% per rail | 1.29% VDD, 2.03% VSS | 1.40% VDD, 2.20% VSS | signoff-7 ir (estimates: typical-only memory views) |
-| SLVT share of cells | at most 35% | 16.8% | 16.8% | signoff-7, make check-targets |
-| Scan chains | 16, within one flop, lockup latches | 16 chains of 982 to 983 flops, 14 lockup latches, shifted at SS and FF delays | the same layout | signoff-7 build and simulations |
-| Die area | at most 39,700 um2 | 39,676 um2, 66.5% utilization | the same layout | signoff-7 goals |
-| Cells | ceiling 160,000 | 76,817 synthesized; 87,589 placed | the same | signoff-7 size |
-| Routing, DRC, LVS | no overflow or violation, no marker beyond a stock block's, no open or short | passed | passed | signoff-7 routing, drc, lvs |
-| Coverage | 90% of lines and branches | 98.2% of lines, 97.3% of branches | the same | signoff-7 coverage |
-| Mutants | 85% of all, 70% in control logic | 90% (27 of 30), 90% (18 of 20) | the same | signoff-7 mutants |
-| DR-16 bench (reset_row0) | passes | on the RTL and the final netlist (no delays) | at 666.7 ps too | signoff-7 |
+| BIST status through the TAP | a capture that shows done carries the finished run's fail bits | 0 of 1,207,908 captures wrong with skew between the bits (1,232 on release 1.3's TAP) | the same RTL | tests-1, signoff-8 test-cases |
+| Reports with 8, 16 and 24 lanes | within the interpolation of the frame start, every visited cell reported | 8, 16, 24 and 32 lanes within 1/16 sample, stream 3 at 24 lanes too (never reported before) | the same RTL | tests-2, signoff-8 test-cases |
+| Frame reference bench | one period for each pulse pattern that the interface states | 7 patterns pass on the RTL and on the netlist with SS delays (wide2 also with FF delays) | the same at 666.7 ps | signoff-8 |
+| Peak power in the specification's window | at most 144.2 mW and 156.5 mW | 126.15 mW | 134.34 mW | signoff-8 power |
+| Average power, end of the coefficient load to the end of the workload run | at most 109.8 mW and 117.4 mW | 86.22 mW | 87.81 mW | power-3 on signoff-8's build (`signoff/measure/`, a measurement that signs off nothing) |
+| Search load, all four streams in real time | at most 55% | 54.62% | 49.16% | signoff-8 bench |
+| Forward latency, west pin to east pin | at most 6 cycles, no spread | 5 cycles, spread 0 | 5 cycles, spread 0 | signoff-8 bench |
+| March C- on all 21 macros | at most 50,000 cycles | 4,918 cycles in the bench; 2,576 from start to done in the final netlist at SS and FF delays | 5,466 in the bench; 2,576 in the netlist | signoff-8 bench and netlist simulations |
+| Timing at SS with OCV in func, mbist, shift, capture; hold also at FF | slack at least 0 | setup +95.6 ps, hold +4.6 ps, 90 of 90 items | setup +21.6 ps, hold +4.6 ps, 90 of 90 items | signoff-8 slack |
+| Clocks: port registers within 5% of the period of the mean arrival | 37.0 ps and 33.3 ps | 16.8 ps at SS, 44 of 44 items | 16.8 ps at SS, 44 of 44 items (release 1.4: 35.2 ps, missed) | signoff-8 clocks |
+| Static IR drop at peak | at most 2.4% per rail | 1.28% VDD, 2.02% VSS | 1.39% VDD, 2.19% VSS | signoff-8 ir (estimates: typical-only memory views) |
+| SLVT share of cells | at most 35% | 12.0% | 12.0% | signoff-8, make check-targets |
+| Scan chains | 16, within one flop, lockup latches | 16 chains of 982 to 983 flops, 14 lockup latches, shifted at SS and FF delays | the same layout | signoff-8 build and simulations |
+| Die area | at most 39,700 um2 | 39,676 um2, 66.3% utilization | the same layout | signoff-8 goals |
+| Cells | ceiling 160,000 | 76,817 synthesized; 87,467 placed | the same | signoff-8 size |
+| Routing, DRC, LVS | no overflow or violation, no marker beyond a stock block's, no open or short | passed | passed | signoff-8 routing, drc, lvs |
+| Coverage | 90% of lines and branches | 98.2% of lines, 97.3% of branches | the same | signoff-8 coverage |
+| Mutants | 85% of all, 70% in control logic | 90% (27 of 30), 90% (18 of 20) | the same | signoff-8 mutants |
+| DR-16 bench (reset_row0) | passes | on the RTL and the final netlist (no delays) | at 666.7 ps too | signoff-8 |
 
-Open: the port register skew of the 1.5 GHz grade, and with it that grade's sign-off and the release run.
+Open: nothing in the sign-off command's checks. Hold at FF fell from +8.3 ps to +4.6 ps against release 1.4.
 The timed netlist runs of the benches and of BIST leave out the sampling checks of the synchronizers' first
-flops, whose inputs come from free-running clocks. The test command (`.ci/run`) passed in 32 minutes 7 seconds
-from a fresh clone of 54a505a with an empty `HOME` under `env -i`, at 926% CPU and 8.5 GB peak memory (run
-ci-2).
+flops, whose inputs come from free-running clocks. The test command (`.ci/run`) passed from a fresh clone of
+2edb04a with an empty `HOME` under `env -i` (run ci-3), but it ran at low priority beside signoff-8 and took 95
+minutes, so its time alone was not measured after the 24-lane cases and the port register check were added.
+
+## Release 1.4: one layout from synthesis with the BIST status rule, the search with fewer lanes and the memories' check derate
+
+Release 1.4 (6dde2c4) took release 1.3's frame reference fix into the RTL, added four changes (design review,
+DR-24 to DR-27: the BIST status rule, the visits with 8 and 16 lanes, the memories' check derate and the
+`trst_n` reason) and laid the block out from synthesis (`runs/2026-12-28-follow-up.rst`). In its recorded run
+signoff-7 the 1.35 GHz grade passed and the 1.5 GHz grade missed the port register skew by 1.9 ps
+(`runs/2026-12-28-signoff-7.rst`). Release 1.5 replaces its layout.
 
 ## Release 1.3: functional ECO, one period for each frame reference pulse
 
